@@ -1,0 +1,208 @@
+Turriff-MLSE interface specification
+====================================
+
+``mlse_top`` has a sample input and a decision output on the core clock
+``clk`` (880 MHz), a register port on its own clock ``reg_clk`` (100 MHz,
+asynchronous to ``clk``), a reset for each clock, and scan ports. Everything
+here is seen at the ports of ``mlse_top``, and a testbench can be written from
+it alone together with the algorithm in the specification.
+
+Ports
+-----
+
+=================  ====  =====  ========  ====================================================
+Port               Dir   Width  Clock     Function
+=================  ====  =====  ========  ====================================================
+``clk``            in    1                Core clock, 880 MHz
+``rst_n``          in    1      async     Core reset, active low
+``smp_valid``      in    1      clk       A sample beat is present
+``smp_start``      in    1      clk       The beat is the first of a block (only with ``smp_valid``)
+``smp_data``       in    256    clk       Stream 0 in bits 127:0, stream 1 in 255:128
+``dec_valid``      out   1      clk       A decision beat is present
+``dec_start``      out   1      clk       The beat is the first of a block
+``dec_data``       out   16     clk       16 decisions, earliest in bit 0
+``reg_clk``        in    1                Register-port clock, 100 MHz
+``reg_rst_n``      in    1      async     Register-port reset, active low
+``reg_req``        in    1      reg_clk   Request
+``reg_we``         in    1      reg_clk   1 for a write, 0 for a read
+``reg_addr``       in    8      reg_clk   Register address
+``reg_wdata``      in    16     reg_clk   Write data
+``reg_ack``        out   1      reg_clk   Acknowledge, one cycle
+``reg_rdata``      out   16     reg_clk   Read data, valid with ``reg_ack``
+``scan_en``        in    1                Scan shift enable, 0 in functional mode
+``scan_in``        in    9                Scan chain inputs (chain 8 is on ``reg_clk``)
+``scan_out``       out   9                Scan chain outputs
+=================  ====  =====  ========  ====================================================
+
+Sample input
+------------
+
+The input is a valid-only stream: there is no back-pressure and a beat is
+taken in every cycle in which ``smp_valid`` is high. Gaps in ``smp_valid`` are
+allowed anywhere. Within a beat, sample ``j`` (0 to 7) of stream ``s`` is in
+bits ``128s + 16j + 15 : 128s + 16j``, I in the low byte and Q in the high
+byte, both signed. Sample 0 is the earliest in time.
+
+A block is 64 beats. Its first beat has ``smp_start`` high, and beat ``n``
+carries symbols ``8n`` to ``8n + 7`` of both streams. The framer acts on each
+beat as follows.
+
+=====================================  ==========================================================
+Beat                                   Outcome
+=====================================  ==========================================================
+start, no block open, tables valid     A block opens and goes to the next tile pair
+start, no block open, tables invalid   A block opens and is discarded; BLOCKS_DROPPED counts it
+start while an accepted block is open  The open block is aborted in its tiles before any trellis
+                                       step and BLOCKS_SHORT counts it; the rotation does not
+                                       advance, and the new block opens on the same tile pair
+start while a discarded block is open  The discarded block ends uncounted, and the new block
+                                       opens as above
+no start, block open                   Next beat of the block; the 64th closes it
+no start, no block open                Dropped; BEATS_STRAY counts it
+=====================================  ==========================================================
+
+``smp_start`` without ``smp_valid`` has no effect. The rotation advances when
+an accepted block closes. An accepted block is always decoded, even if a
+table rebuild or a register-port reset happens before its decisions leave.
+
+Decision output
+---------------
+
+Each accepted block gives 448 decisions, symbols 0 to 447 of its stream (the
+guard is removed), as 28 beats of 16 bits. Beat ``m`` holds symbols ``16m`` to
+``16m + 15``, symbol ``16m`` in bit 0. A decision bit of 1 is symbol +1, and 0
+is symbol -1. The 28 beats of a block are on consecutive cycles, and
+``dec_start`` is high on the first. Blocks leave in the order in which they
+closed at the input, the stream 0 block of a pair before its stream 1 block.
+Between blocks ``dec_valid`` may be low for any number of cycles, including
+none. ``dec_data`` and ``dec_start`` are 0 while ``dec_valid`` is low.
+
+At full rate, one beat every cycle with no truncated block, the block carries
+16 symbols per cycle: every 64 cycles two blocks enter and two blocks leave,
+and the latency from a block's ``smp_start`` to its ``dec_start`` is the same
+for every block.
+
+Register port
+-------------
+
+A transfer starts when ``reg_req`` is high at a rising edge of ``reg_clk``
+while the port is idle. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must be
+stable from that edge until ``reg_ack`` is seen. The port answers with
+``reg_ack`` high for exactly one cycle, one cycle after the request is
+taken, with ``reg_rdata`` valid in that cycle (0 for a write). A write takes
+effect at the edge at which ``reg_ack`` rises. The master drops ``reg_req``,
+or presents the next request, after the edge at which it sees ``reg_ack``
+high; the port ignores ``reg_req`` at that edge, so a request that stays
+high is taken as a new transfer at the next edge. ``reg_rdata`` is 0 while
+``reg_ack`` is low.
+
+Every address is acknowledged. An unlisted address reads 0 and ignores a write.
+
+=======  =================  ======  ======================================================
+Address  Name               Access  Contents
+=======  =================  ======  ======================================================
+0x00-06  TAP_S0_0 to _6     RW      Stream 0 tap ``i`` at 0x00 + ``i``: I in 7:0, Q in 15:8
+0x08-0E  TAP_S1_0 to _6     RW      Stream 1 tap ``i`` at 0x08 + ``i``
+0x10     COMMIT             W       Bit 0 = 1 commits the 14 taps; reads 0
+0x11     STATUS             R       Bit 0 commit pending, bit 1 core in reset, bit 2 tables
+                                    valid; other bits 0
+0x12     EPOCH              R       Table rebuilds completed since the core reset, mod 2^16
+0x13     BLOCKS_SHORT       R       Accepted blocks cut short by a start
+0x14     BEATS_STRAY        R       Beats outside a block
+0x15     BLOCKS_DROPPED     R       Blocks discarded because the tables were invalid
+=======  =================  ======  ======================================================
+
+The tap registers are cleared by ``reg_rst_n``. The counters saturate at
+0xFFFF and are cleared by ``rst_n``.
+
+Table updates
+-------------
+
+Writing 1 to COMMIT copies the 14 tap registers, as they are in that cycle,
+into a staging copy and marks a commit as waiting. Tap writes after that
+cycle change only the tap registers. When no rebuild is in flight, the
+waiting commit moves from staging into the holding copy and requests a
+rebuild from the core. The core builds both streams' tables from the holding
+copy, loads them into every tile, and acknowledges once every tile has moved
+the new set into its working table. EPOCH then counts up by one.
+
+STATUS bit 0 is high from the commit write until that acknowledge returns and
+no commit waits. Software polls it before relying on new taps.
+
+Every accepted block is decoded with exactly one table set, the one that was
+working in its tiles when its first sample entered the pipeline. A tile
+without a block in its forward pass moves a new set at once, so a block that
+closes after the rebuild's acknowledge uses the new set.
+
+=============================================  ==============================================
+Case                                           Outcome
+=============================================  ==============================================
+Commit while no rebuild is in flight           Rebuild starts at once
+Commit while a rebuild is in flight            Waits; the rebuild in flight is not disturbed
+Commit while a commit waits                    The newer commit replaces the waiting one
+Tap write during a rebuild or while a          Changes only the tap register; the rebuild uses
+commit waits                                   the taps as they were at the commit write
+Tap read                                       Returns the tap register, not the tables
+Rebuild while blocks are in flight             Each block uses the old or the new set whole,
+                                               by the rule above
+Blocks before the first rebuild after a        Discarded and counted in BLOCKS_DROPPED
+core reset completes
+=============================================  ==============================================
+
+Status
+------
+
+EPOCH, the counters, and STATUS bits 1 and 2 come from the core domain.
+The counters and EPOCH are copied as one snapshot under a handshake, so a read
+never sees a torn value. A read returns a snapshot that is at most 200 ns old
+when ``reg_ack`` rises. While the core is in reset, reads return the last
+snapshot taken before the reset, and STATUS bit 1 is high.
+
+Resets
+------
+
+Both resets are active low, may be asserted at any time, and are
+synchronized inside the block. The minimum length of each is 100 ns, which
+covers the reset synchronizers, the per-tile reset pipeline, and the
+crossing of the core's reset state to the register side.
+
+Core reset, ``rst_n``
+   Clears the tiles, the framer, the output sequencer, the tables, EPOCH and
+   the counters, and aborts every block in flight; their decisions never
+   leave. ``dec_valid`` is low from the second ``clk`` edge after ``rst_n``
+   falls until decisions of a new block leave. While the core is in reset no
+   sample beat is accepted. Counting the first rising edge of ``clk`` at which
+   ``rst_n`` is high as edge 1, a beat is accepted from edge 8 on; beats at
+   edges 1 to 7 are ignored and not counted.
+
+   The register side sees the core in reset (STATUS bit 1) and the tables
+   invalid (bit 2 low). Once the core is out of reset, if a commit has been
+   made since the last register-port reset, the register side requests a
+   rebuild by itself from the taps of the latest commit. Until that rebuild
+   completes, blocks are discarded and counted. The tap registers and the
+   register port are not affected.
+
+Register-port reset, ``reg_rst_n``
+   Clears the tap registers, the waiting commit and the record that a commit
+   was made, and ends the register side of any handshake. It does not disturb
+   the core: blocks keep decoding with the current tables, and a rebuild in
+   flight completes from the holding copy, which no reset clears. No request
+   is acknowledged while the port is in reset. Counting the first rising edge
+   of ``reg_clk`` at which ``reg_rst_n`` is high as edge 1, a request is taken
+   from edge 3 on; a request held high from before is taken at edge 3.
+   After a register-port reset, software must commit again before a later
+   core reset can restore the tables by itself.
+
+Both resets together
+   As a core reset, with the register port cleared. The tables stay invalid
+   until software commits, because no commit has been made since the
+   register-port reset.
+
+Scan
+----
+
+``scan_en`` high shifts every chain by one bit at each edge of its clock.
+Chains 0 to 7 are on ``clk`` and pass through the tiles, and chain 8 holds the
+register-port domain on ``reg_clk``. In the scan shift mode both clocks run at
+100 MHz. ``scan_en`` must be 0 in functional operation, and the chains carry no
+defined length for software.
