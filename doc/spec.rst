@@ -83,8 +83,8 @@ Tables
    symbol of bit ``L - i`` of ``j``.
    With 8 states that is 8 entries of T1 and 4 of T2; with 4 states, 4 and 8.
    There are always 12 entries, each a signed 10-bit I and a signed 10-bit Q.
-   A T1 entry lies in [-512, 508] and a T2 entry in [-512, 508], so 10 bits
-   hold both exactly.
+   Every entry lies in [-512, 511] (T1 reaches 511 with ``h_0`` = 127 and
+   ``h_1`` to ``h_3`` = -128), so 10 bits hold it exactly.
 
 Expected sample of a branch
    For predecessor ``sigma`` with tail ``t`` and new bit ``b``::
@@ -112,7 +112,7 @@ Path metrics
 
 Start of a block
    Before step 0 all path metrics are 0, and every tail holds guard symbols
-   61 - M down to 58 (the last six guard symbols are state and tail together).
+   63 - M down to 58 (the last six guard symbols are state and tail together).
    Steps 0 to ``M - 1`` drop a symbol of the previous guard and their decisions
    are forced to that guard symbol: every state takes ``p_d`` with ``d`` equal
    to the guard bit of the symbol that leaves. After step ``M - 1`` every

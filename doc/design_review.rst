@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second review of the plan and the
+requirements followed. Each finding below holds a failing case, the fix that
+went into the specification, and the test or run that covers it. Where a
+covering test is still missing, the row says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The tile copied its table at step 0, but step 0's sample-minus-T1 is
+       formed two cycles earlier, so after a rebuild the first symbols of a
+       block were judged against the old taps.
+     - major
+     - The next-table copy moves into the working table as the block's first
+       sample enters the pipeline, and only a complete copy moves
+       (specification, "Equalizer tile", Tables).
+     - Testbench run ``tapchange``: every block matches exactly one table set.
+   * - 2
+     - The throughput figure over block starts was biased by uneven spacing
+       and blind to a one-cycle bubble per block.
+     - major
+     - The figure counts whole periods, X = 1024 (P-1) / (t(P-1) - t(0)) with
+       P >= 24, and the run fails when the start-to-start latency grows from
+       one round of tiles to the next.
+     - Testbench run ``workload``.
+   * - 3
+     - ``reg_rst_n`` between the core seeing a commit and capturing the taps
+       gave zero or mixed taps, and a toggle request reset to 0 looked like a
+       new commit.
+     - major
+     - A holding copy that no reset clears, a four-phase level handshake, and
+       the core reads only the holding copy, which changes only while the
+       handshake is idle (interface specification, "Table updates").
+     - Testbench run ``resets``: ``reg_rst_n`` in each cycle of a commit
+       transfer.
+   * - 4
+     - A core reset alone lost a rebuild, a Gray-coded epoch tore, and the
+       core-in-reset bit could not cross from a core held in reset.
+     - major
+     - The core's reset state crosses as its own synchronized level, commits
+       stay pending and repeat after a core reset, status crosses as a
+       handshake snapshot, and the core acknowledges only once every tile
+       holds the new set.
+     - Testbench run ``resets``: ``rst_n`` alone in mid-traffic and in each
+       cycle of a commit, with a register read in the first accepted cycle.
+   * - 5
+     - A start on the first beat after reset reached the framer before the
+       farthest tile left reset, so the sequencer ran one rotation behind.
+     - major
+     - The framer leaves reset after every tile's reset pipeline, and the
+       interface specification gives edge 8 as the first accepted edge.
+     - Testbench run ``resets``: a start at edge 7 (ignored) and at edge 8.
+   * - 6
+     - In a 4 x 4 array the RAMs left open bands and tiles faced each other
+       across 65.6 um, against the 12 um channel rule.
+     - major
+     - Tiles in 2 rows of 8 with 10 um channels, RAMs in bands at the outer
+       edges.
+     - Floorplan check in CI (channel widths, orientation, pin sides).
+   * - 7
+     - The central channel could not carry the sample and table buses.
+     - major
+     - Samples and table loads run along the RAM bands, and the table bus is
+       25 wires.
+     - Global route of the top with no overflow (not yet run).
+   * - 8
+     - A leaf driving four RAM clock pins broke the clock slew limit.
+     - minor
+     - Each RAM clock pin gets its own buffer off the leaf.
+     - Sign-off clock-slew item and the clock-slew measurement on the final
+       top (not yet run).
+   * - 9
+     - T1's negatives reach +512, and the first decision word is complete only
+       after survivor word 104 is read.
+     - minor
+     - The subtraction ``y - c1`` is 11 bits and ``y - c1 - c2`` 12 bits;
+       output word ``i`` goes to half-word ``H - 14 + i``.
+     - Testbench runs ``maxtaps`` and ``workload``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - After a core reset, a second commit could overwrite a tile's next copy
+       before any block moved the first, so blocks used tables from before an
+       acknowledged commit, or the core hung waiting for a block start.
+     - major
+     - A tile with no forward pass running moves a complete set at once, and
+       the core acknowledges a commit, and sends the next set, only after
+       every tile has moved the set into its working table.
+     - Testbench runs ``resets`` and ``regs`` (commit right after a core
+       reset, then a second commit at once).
+   * - 11
+     - The plan turned the RAMs by 90 degrees, which a FinFET process does
+       not allow, and which DRC on abstract RAM views cannot catch.
+     - major
+     - Only R0, R180, MX and MY. The two RAMs of a tile stand unturned in its
+       band with their pin edges facing a gap, and the tile's RAM pins face
+       that gap (floorplan notes).
+     - Floorplan check in CI (macro orientation).
+   * - 12
+     - The automatic commit after a core reset could load the random holding
+       copy at power-up, or never happen when ``rst_n`` was released first.
+     - major
+     - A committed flag, cleared by ``reg_rst_n`` and set by a commit, and the
+       core's tables-valid level: the commit repeats only while both say so.
+       Software must commit again after a register-port reset.
+     - Testbench run ``resets``: both resets together, then blocks counted as
+       dropped until a new commit.
+   * - 13
+     - Tap writes after a waiting commit were mixed into its tap set.
+     - major
+     - The commit write copies the taps into a staging copy in that cycle,
+       the holding copy is filled from staging when the handshake is idle,
+       and a newer commit replaces a waiting one.
+     - Testbench run ``regs``: tap writes while a commit waits.
+   * - 14
+     - The guard symbols and the polarity of a decision bit were not defined,
+       so an RTL and a model sharing one assumption would pass every test.
+     - major
+     - The specification gives the 64 guard bits and says that a decision bit
+       of 1 is symbol +1. Both must still be confirmed with the owners of the
+       combiner and the demapper (integration notes).
+     - Reference model cases in every testbench run; the confirmation is open.
