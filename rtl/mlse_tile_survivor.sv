@@ -1,0 +1,126 @@
+// Survivor RAM port: forward-pass writer, port arbiter and read-data capture.
+module mlse_tile_survivor #(
+  parameter int STATES = 8,
+  parameter int STATE_BITS = 3
+) (
+  input  logic              clk,
+  input  logic              reset_n,
+  input  logic              scan_en,
+  input  logic [STATES-1:0] decision_q,
+  input  logic              decision_run_q,
+  input  logic [8:0]        decision_step_q,
+  input  logic              decision_half_q,
+  output logic              surv_ce,
+  output logic              surv_we,
+  output logic [7:0]        surv_addr,
+  output logic [31:0]       surv_wdata,
+  input  logic [31:0]       surv_rdata,
+  output logic              trace_start,        // last word of a forward pass is written
+  output logic              trace_half,
+  input  logic              output_read_req,
+  input  logic [7:0]        output_read_addr,
+  input  logic              output_read_parity,
+  output logic              output_read_grant,
+  input  logic              trace_write_req,
+  input  logic [7:0]        trace_write_addr,
+  input  logic [31:0]       trace_write_data,
+  output logic              trace_write_grant,
+  input  logic              trace_read_req,
+  input  logic [7:0]        trace_read_addr,
+  output logic              trace_read_grant,
+  output logic [31:0]       read_data_q,
+  output logic              output_data_valid,
+  output logic              output_data_parity,
+  output logic              trace_data_valid
+);
+
+  localparam int STEP_SHIFT = 5 - STATE_BITS;            // log2 of the steps in a word
+  localparam int WORD_BITS = 4 + STATE_BITS;             // words in a block half
+
+  // FORWARD WORD
+  logic [31-STATES:0]   forward_shift_q;
+  logic [31:0]          forward_word;
+  logic                 forward_req;
+  logic [WORD_BITS-1:0] forward_index;
+
+  assign forward_word = {decision_q, forward_shift_q};
+  assign forward_req = decision_run_q & (&decision_step_q[STEP_SHIFT-1:0]);
+  assign forward_index = decision_step_q[8:STEP_SHIFT];
+  assign trace_start = forward_req & (decision_step_q == 9'd511);
+  assign trace_half = decision_half_q;
+
+  always_ff @(posedge clk)
+    forward_shift_q <= forward_word[31:STATES];
+
+  // PORT ARBITER
+  assign output_read_grant = output_read_req & !forward_req;
+  assign trace_write_grant = trace_write_req & !forward_req & !output_read_req;
+  assign trace_read_grant = trace_read_req & !forward_req & !output_read_req & !trace_write_req;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      surv_ce <= 1'b0;
+      surv_we <= 1'b0;
+    end else begin
+      surv_ce <= forward_req | output_read_req | trace_write_req | trace_read_req;
+      surv_we <= forward_req | trace_write_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (forward_req)
+      surv_addr <= 8'({decision_half_q, forward_index});
+    else if (output_read_req)
+      surv_addr <= output_read_addr;
+    else if (trace_write_req)
+      surv_addr <= trace_write_addr;
+    else
+      surv_addr <= trace_read_addr;
+
+    surv_wdata <= forward_req ? forward_word : trace_write_data;
+  end
+
+  // READ PIPELINE
+  logic output_wait_q;
+  logic trace_wait_q;
+  logic output_pin_q;
+  logic trace_pin_q;
+  logic parity_wait_q;
+  logic parity_pin_q;
+  logic capture_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      output_wait_q <= 1'b0;
+      trace_wait_q <= 1'b0;
+      output_pin_q <= 1'b0;
+      trace_pin_q <= 1'b0;
+      output_data_valid <= 1'b0;
+      trace_data_valid <= 1'b0;
+    end else begin
+      output_wait_q <= output_read_grant;
+      trace_wait_q <= trace_read_grant;
+      output_pin_q <= output_wait_q;
+      trace_pin_q <= trace_wait_q;
+      output_data_valid <= output_pin_q;
+      trace_data_valid <= trace_pin_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    parity_wait_q <= output_read_parity;
+    parity_pin_q <= parity_wait_q;
+    output_data_parity <= parity_pin_q;
+  end
+
+  mlse_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (output_pin_q | trace_pin_q),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk)
+    read_data_q <= surv_rdata;
+
+endmodule
