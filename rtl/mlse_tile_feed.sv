@@ -113,16 +113,16 @@ module mlse_tile_feed (
   logic       read_req;
   logic       read_grant;
   logic [4:0] read_word;
-  logic       read_wait_q;               // read at the RAM this cycle
-  logic       read_data_q;               // read data at the RAM pins this cycle
-  logic       read_wait_half_q;
-  logic       read_data_half_q;
+  logic       read_sent_q;               // read at the RAM this cycle
+  logic       read_back_q;               // read data at the RAM pins this cycle
+  logic       read_sent_half_q;
+  logic       read_back_half_q;
   logic       prefetch_full_q;
   logic       prefetch_half_q;
   logic       feed_load;
 
   assign read_begin = !read_active_q & complete_q[read_half_q];
-  assign read_req = (read_active_q | read_begin) & !prefetch_full_q & !read_wait_q & !read_data_q;
+  assign read_req = (read_active_q | read_begin) & !prefetch_full_q & !read_sent_q & !read_back_q;
   assign read_grant = read_req & !write_req;
   assign read_word = read_active_q ? read_word_q : 5'd0;
 
@@ -131,8 +131,8 @@ module mlse_tile_feed (
       complete_q <= 2'b00;
       read_active_q <= 1'b0;
       read_half_q <= 1'b0;
-      read_wait_q <= 1'b0;
-      read_data_q <= 1'b0;
+      read_sent_q <= 1'b0;
+      read_back_q <= 1'b0;
       prefetch_full_q <= 1'b0;
     end else begin
       for (int half = 0; half < 2; half++) begin
@@ -146,9 +146,9 @@ module mlse_tile_feed (
         if (read_word == 5'd31)
           read_half_q <= !read_half_q;
       end
-      read_wait_q <= read_grant;
-      read_data_q <= read_wait_q;
-      if (read_data_q)
+      read_sent_q <= read_grant;
+      read_back_q <= read_sent_q;
+      if (read_back_q)
         prefetch_full_q <= 1'b1;
       else if (feed_load)
         prefetch_full_q <= 1'b0;
@@ -158,10 +158,10 @@ module mlse_tile_feed (
   always_ff @(posedge clk) begin
     if (read_grant)
       read_word_q <= read_word + 5'd1;
-    read_wait_half_q <= read_half_q;
-    read_data_half_q <= read_wait_half_q;
-    if (read_data_q)
-      prefetch_half_q <= read_data_half_q;
+    read_sent_half_q <= read_half_q;
+    read_back_half_q <= read_sent_half_q;
+    if (read_back_q)
+      prefetch_half_q <= read_back_half_q;
   end
 
   // SAMPLE RAM PORT
@@ -186,7 +186,7 @@ module mlse_tile_feed (
 
   mlse_clock_gate u_prefetch_gate (
     .clk         (clk),
-    .enable      (read_data_q),
+    .enable      (read_back_q),
     .test_enable (scan_en),
     .gated_clk   (prefetch_clk)
   );

@@ -41,7 +41,9 @@ module mlse_tile_schedule #(
   logic [8:0] next_step;
   logic [5:0] guard_index;
 
-  // Idle cycles act as step 511, a forced step on the guard.
+  // Idle cycles act as step 511, a forced step on the guard. The tails are held at their value
+  // before step 511 whenever no step follows, also after step 511 itself when the next block
+  // starts one cycle late, so that the cycle before step 0 always sees the same tails.
   assign next_run = metric_first_q | (acs_run_q & (acs_step_q != 9'd511));
   assign next_step = metric_first_q ? 9'd0 : (next_run ? acs_step_q + 9'd1 : 9'd511);
   assign guard_index = next_step[5:0] - 6'(STATE_BITS);
@@ -56,7 +58,7 @@ module mlse_tile_schedule #(
       acs_run_q <= next_run;
       forced_q <= (next_step < 9'(FIRST_FREE)) | (next_step > 9'(LAST_FREE));
       clear_q <= !next_run;
-      hold_tail_q <= !next_run & !sample_first_q;
+      hold_tail_q <= !sample_first_q & !(next_run & (next_step != 9'd511));
     end
   end
 

@@ -35,7 +35,7 @@ module mlse_tile_survivor #(
 );
 
   localparam int STEP_SHIFT = 5 - STATE_BITS;            // log2 of the steps in a word
-  localparam int WORD_BITS = 4 + STATE_BITS;             // words in a block half
+  localparam int WORD_BITS = 4 + STATE_BITS;             // log2 of the words in a block half
 
   // FORWARD WORD
   logic [31-STATES:0]   forward_shift_q;
@@ -81,41 +81,41 @@ module mlse_tile_survivor #(
   end
 
   // READ PIPELINE
-  logic output_wait_q;
-  logic trace_wait_q;
-  logic output_pin_q;
-  logic trace_pin_q;
-  logic parity_wait_q;
-  logic parity_pin_q;
+  logic output_sent_q;
+  logic trace_sent_q;
+  logic output_back_q;
+  logic trace_back_q;
+  logic parity_sent_q;
+  logic parity_back_q;
   logic capture_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      output_wait_q <= 1'b0;
-      trace_wait_q <= 1'b0;
-      output_pin_q <= 1'b0;
-      trace_pin_q <= 1'b0;
+      output_sent_q <= 1'b0;
+      trace_sent_q <= 1'b0;
+      output_back_q <= 1'b0;
+      trace_back_q <= 1'b0;
       output_data_valid <= 1'b0;
       trace_data_valid <= 1'b0;
     end else begin
-      output_wait_q <= output_read_grant;
-      trace_wait_q <= trace_read_grant;
-      output_pin_q <= output_wait_q;
-      trace_pin_q <= trace_wait_q;
-      output_data_valid <= output_pin_q;
-      trace_data_valid <= trace_pin_q;
+      output_sent_q <= output_read_grant;
+      trace_sent_q <= trace_read_grant;
+      output_back_q <= output_sent_q;
+      trace_back_q <= trace_sent_q;
+      output_data_valid <= output_back_q;
+      trace_data_valid <= trace_back_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    parity_wait_q <= output_read_parity;
-    parity_pin_q <= parity_wait_q;
-    output_data_parity <= parity_pin_q;
+    parity_sent_q <= output_read_parity;
+    parity_back_q <= parity_sent_q;
+    output_data_parity <= parity_back_q;
   end
 
   mlse_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (output_pin_q | trace_pin_q),
+    .enable      (output_back_q | trace_back_q),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );

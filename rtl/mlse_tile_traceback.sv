@@ -22,7 +22,8 @@ module mlse_tile_traceback #(
   localparam int STEPS = 32 / STATES;                    // steps in a survivor word
   localparam int WORD_BITS = 4 + STATE_BITS;
   localparam int HALF_WORDS = 1 << WORD_BITS;
-  localparam int CHAIN_BITS = 32 + STEPS;
+  localparam int CHAIN_BITS = 32 + STATE_BITS;           // output word and the steps below it
+  localparam int KEEP_BITS = CHAIN_BITS - STEPS;
   localparam logic [63:0] GUARD = mlse_pkg::GUARD;
   localparam logic [STATE_BITS-1:0] END_STATE = GUARD[63 -: STATE_BITS];
 
@@ -55,7 +56,7 @@ module mlse_tile_traceback #(
   // DECISION CHAIN
   logic [STATE_BITS-1:0] state_q;
   logic [WORD_BITS-1:0]  process_word_q;
-  logic [31:0]           chain_q;
+  logic [KEEP_BITS-1:0]  chain_q;
   logic [STATE_BITS-1:0] state_next;
   logic [STEPS-1:0]      decisions;
   logic [CHAIN_BITS-1:0] chain_next;
@@ -79,7 +80,7 @@ module mlse_tile_traceback #(
       process_word_q <= process_word_q - 1'b1;
     end
     if (data_valid)
-      chain_q <= chain_next[31:0];
+      chain_q <= chain_next[KEEP_BITS-1:0];
   end
 
   // OUTPUT WORDS
