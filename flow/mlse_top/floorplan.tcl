@@ -1,0 +1,266 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Rounds up to a multiple of step
+proc snap_up {value step} {
+    return [expr {$step * ceil($value / $step - 1e-9)}]
+}
+
+# Instances of one master
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# The tile whose pins a RAM's enable comes from
+proc tile_of_ram {ram} {
+    foreach iterm [[[$ram findITerm ce_in] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "mlse_tile"} {
+            return [$iterm getInst]
+        }
+    }
+    error "[$ram getName] has no tile on ce_in"
+}
+
+# MACROS
+set tiles [instances_of mlse_tile]
+if {[llength $tiles] != 16} {
+    error "expected 16 tiles, found [llength $tiles]"
+}
+foreach inst $tiles {
+    regexp {(\d+)$} [$inst getName] -> number
+    set tile($number) $inst
+}
+foreach ram [concat [instances_of fakeram7_64x256] [instances_of fakeram7_256x32]] {
+    set owner [tile_of_ram $ram]
+    set ram_of([$owner getName],[[$ram getMaster] getName]) $ram
+}
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set sample_master [[ord::get_db] findMaster fakeram7_64x256]
+set survivor_master [[ord::get_db] findMaster fakeram7_256x32]
+set sample_width [microns [$sample_master getWidth]]
+set sample_height [microns [$sample_master getHeight]]
+set survivor_width [microns [$survivor_master getWidth]]
+set survivor_height [microns [$survivor_master getHeight]]
+
+# SIZES
+# Tile origins step in 0.432 um, a whole number of sites and of M3 and M5
+# tracks, so that the tile pins of every copy land on the top's tracks.
+set x_step 0.432
+set row_height 0.27
+set margin [snap_up $core_margin 0.54]
+set west_width 24.192               ;# framer, table builder and register port
+set east_width 15.984               ;# output sequencer
+set channel_target 10.0             ;# between tiles of one row
+set middle_target 11.6              ;# between the rows, where decisions and the table bus run east
+set strip 4.32                      ;# between a RAM band and its tile row
+set band_edge 1.08                  ;# between the RAMs and the core edge
+
+set pitch [snap_up [expr {$tile_width + $channel_target}] $x_step]
+set channel [expr {$pitch - $tile_width}]
+set column_x0 [expr {$margin + $west_width}]
+set row1_y [snap_up [expr {$margin + $band_edge + $sample_height + $strip}] $row_height]
+set row0_y [snap_up [expr {$row1_y + $tile_height + $middle_target}] $row_height]
+set middle_channel [list [expr {$row1_y + $tile_height}] $row0_y]
+set north_band_y [expr {$row0_y + $tile_height + $strip}]
+set die_width [snap_up [expr {$column_x0 + 7 * $pitch + $tile_width + $east_width + $margin}] $x_step]
+set die_height [snap_up [expr {$north_band_y + $sample_height + $band_edge + $margin}] $row_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "top outline %.3f x %.3f um, ratio %.3f, tile %.3f x %.3f um, pitch %.3f um, channels %.3f and %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $tile_width $tile_height $pitch $channel \
+    [expr {[lindex $middle_channel 1] - [lindex $middle_channel 0]}]]
+
+# TILES AND RAMS
+# Row 0 (north) holds the stream 0 tiles, row 1 (south) the stream 1 tiles,
+# both in rotation order from west to east. Row 1 is row 0 mirrored about x,
+# so every tile turns its outer edge to a RAM band. The sample RAM stands
+# above the west part of its tile with its pins facing east, and the survivor
+# RAM stands over the channel with its pins facing west. The gap between them
+# holds the top's registers for the tile. The RAMs are never turned by 90
+# degrees, since fins run one way in this process.
+proc place_fixed {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus LOCKED
+}
+
+for {set column 0} {$column < 8} {incr column} {
+    set x [expr {$column_x0 + $column * $pitch}]
+    set survivor_x [expr {$x + $pitch - $survivor_width}]
+    foreach row {0 1} {
+        set inst $tile([expr {2 * $column + $row}])
+        set sample $ram_of([$inst getName],fakeram7_64x256)
+        set survivor $ram_of([$inst getName],fakeram7_256x32)
+        if {$row == 0} {
+            place_fixed $inst $x $row0_y R0
+            place_fixed $sample $x $north_band_y MY
+            place_fixed $survivor $survivor_x $north_band_y R0
+        } else {
+            set band_top [expr {$row1_y - $strip}]
+            place_fixed $inst $x $row1_y MX
+            place_fixed $sample $x [expr {$band_top - $sample_height}] R180
+            place_fixed $survivor $survivor_x [expr {$band_top - $survivor_height}] MX
+        }
+    }
+}
+
+# KEEP-OUTS
+# Rows between tiles of one row are shorter than the tap distance allows, so
+# the channels between them carry wires only.
+for {set column 0} {$column < 7} {incr column} {
+    set left [expr {$column_x0 + $column * $pitch + $tile_width}]
+    set right [expr {$left + $channel}]
+    create_blockage -region [list $left $row1_y $right [expr {$row1_y + $tile_height}]]
+    create_blockage -region [list $left $row0_y $right [expr {$row0_y + $tile_height}]]
+}
+
+# TAPS
+# Rows stop 2.16 um short of a macro's side and 1.08 um short of its top and
+# bottom. The RAM pins leave on M4 through that margin. Row pieces under 14 um
+# would get no tap, so they are dropped.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x 2.16 -halo_width_y 1.08 -row_min_width 14
+
+# REGIONS OF THE TOP'S LOGIC
+# The regions hold their units' registers, which carry the units' names, for
+# the global placer. They are inclusive, so the unnamed gates between the
+# registers, and buffers, may stand in them too. The legalizer would keep
+# every other cell out of a region, so the regions are released after the
+# first global placement.
+proc region_of {name boxes patterns} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+    }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} {
+            continue
+        }
+        set inst_name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} {
+        error "region $name matches no cell"
+    }
+    puts "region $name: $count cells"
+}
+
+set core_top [expr {$die_height - $margin}]
+set core_right [expr {$die_width - $margin}]
+set west_right [expr {$column_x0 - 1.08}]
+set east_left [expr {$column_x0 + 7 * $pitch + $tile_width + 1.08}]
+set row0_middle [expr {$row0_y + $tile_height / 2}]
+set row1_middle [expr {$row1_y + $tile_height / 2}]
+
+# The west strip holds, from north to south: the register port in the corner,
+# the input registers of stream 0 level with the north band's mouth, the
+# framer and table builder, and the input registers of stream 1. Each stream's
+# bus then runs east along its own band and not through the middle channel.
+proc bit_patterns {bus first last} {
+    set patterns {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend patterns [string map {[ \\[ ] \\]} "$bus\[$bit\]*"]
+    }
+    return $patterns
+}
+region_of register_port [list [list $margin $north_band_y $west_right $core_top]] \
+    {u_reg_port.* u_sync_reg_rst_n.* u_sync_to_reg.*}
+region_of stream_0_input [list [list $margin $row0_middle $west_right $north_band_y]] \
+    [bit_patterns u_framer.beat_data 0 127]
+region_of stream_1_input [list [list $margin $margin $west_right $row1_middle]] \
+    [bit_patterns u_framer.beat_data 128 255]
+region_of framer [list [list $margin $row1_middle $west_right $row0_middle]] \
+    {u_framer.* u_table_builder.* u_core_reset.* u_sync_rst_n.* u_sync_to_core.* u_status_snapshot.*}
+region_of sequencer [list [list $east_left $row1_y $core_right [expr {$row0_y + $tile_height}]]] \
+    {u_sequencer.*}
+
+# A tile's slice registers stand in the gap of its band and in the strip
+# along its outer edge. Its decision stage, grant and ready registers stand in
+# the half of the middle channel in front of the tile's inner edge.
+set channel_middle [expr {($row1_y + $tile_height + $row0_y) / 2}]
+for {set column 0} {$column < 8} {incr column} {
+    set x [expr {$column_x0 + $column * $pitch}]
+    set gap_left [expr {$x + $sample_width + 2.16}]
+    set gap_right [expr {$x + $pitch - $survivor_width - 2.16}]
+    foreach row {0 1} {
+        set number [expr {2 * $column + $row}]
+        if {$row == 0} {
+            set strip_box [list $x [expr {$row0_y + $tile_height}] [expr {$x + $tile_width}] $north_band_y]
+            set gap_box [list $gap_left $north_band_y $gap_right [expr {$north_band_y + $sample_height}]]
+            set channel_box [list $x $channel_middle [expr {$x + $tile_width}] $row0_y]
+        } else {
+            set band_top [expr {$row1_y - $strip}]
+            set strip_box [list $x $band_top [expr {$x + $tile_width}] $row1_y]
+            set gap_box [list $gap_left [expr {$band_top - $sample_height}] $gap_right $band_top]
+            set channel_box [list $x [expr {$row1_y + $tile_height}] [expr {$x + $tile_width}] $channel_middle]
+        }
+        region_of slice_${number}_channel [list $channel_box] \
+            [list u_slice_$number.chain_out* u_slice_$number.dec_grant* u_slice_$number.ready_out*]
+        region_of slice_${number}_band [list $gap_box $strip_box] [list u_slice_$number.*]
+    }
+}
+
+# The gates between registers carry no unit name. A gate joins the region
+# that holds most of the cells it shares a net with, over a few passes, so
+# that each unit's logic is placed with its registers. Clock, reset and scan
+# nets reach every unit and are left out.
+set widest_net 24
+for {set pass 0} {$pass < 4} {incr pass} {
+    set joined {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set votes [dict create]
+        set total 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $widest_net} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set group [[$other getInst] getGroup]
+                if {[$other getInst] ne $inst && $group ne "NULL"} {
+                    dict incr votes [$group getName]
+                    incr total
+                }
+            }
+        }
+        dict for {name count} $votes {
+            if {2 * $count > $total} {
+                lappend joined $inst $name
+            }
+        }
+    }
+    foreach {inst name} $joined {
+        [$block findGroup $name] addInst $inst
+    }
+    puts "regions: [expr {[llength $joined] / 2}] gates joined in pass [expr {$pass + 1}]"
+}
