@@ -1,0 +1,34 @@
+# Command lines of the team's tools. Nothing outside tools/ names them.
+
+THREADS ?= 8
+
+# SYNTHESIS
+# $(call synthesize,LEVEL,BUILD_DIR)
+synthesize = gatesyn tools/synth.tcl $(1) $(2)
+
+# $(call reference,LEVEL,OUTPUT,REMOVED_PORTS,FILES,LIBS,BLACKBOXES): the RTL as the equivalence checker reads it
+reference = gatesyn ref --top $(1) --threads $(THREADS) $(addprefix --lib ,$(5)) $(addprefix --blackbox ,$(6)) \
+	$(addprefix --remove-port ,$(3)) --findings $(2).findings -o $(2) $(4)
+
+# PLACE AND ROUTE
+# $(call place_and_route,LEVEL,SCRIPT)
+place_and_route = LEVEL=$(1) laypnr -exit -no_splash -no_init -threads $(THREADS) $(2)
+
+# EQUIVALENCE
+# Run in the real folder that holds the job, with the inputs in in/ below it.
+# $(call equivalence,FOLDER)
+equivalence = (cd "$$(realpath $(1))" && eqcheck --config job.yaml)
+
+# $(call equivalence_job,LEVEL,NETLIST,STAGES,FOLDER,REMOVED_PORTS,CONSTANTS,CLOCKS,LIBS)
+equivalence_job = tclsh tools/equiv_job.tcl $(1) $(2) $(3) $(4) '$(5)' '$(6)' '$(7)' '$(8)'
+
+# SIMULATION
+# $(call simulate,FILE_LIST,TOP,SEED)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# Fails unless every tool answers
+tools-check:
+	gatesyn --version
+	laypnr --version
+	eqcheck --version
+	poppy --version
