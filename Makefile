@@ -1,0 +1,129 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE all ci signoff clean tile top floorplan-check bitslice-check tools-check $(foreach level,mlse_tile mlse_top,$(foreach stage,synth floorplan place check equiv early signoff,$(level)-$(stage))) mlse_tile-abstract
+
+LEVELS := mlse_tile mlse_top
+.DEFAULT_GOAL := all
+COMMON := flow/common/platform.tcl flow/common/session.tcl
+
+level_list = $(shell tclsh flow/common/files.tcl $(1) $(2))
+
+# A stage's hash file is rewritten only when the hash of its inputs and its
+# command changes, so a stage reruns on new content and not on new dates.
+# $(call input_hash,COMMAND)
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call logged,LOG,COMMAND)
+logged = $(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
+
+# STAGES OF EACH LEVEL
+define level_rules
+$(1)_RTL := $$(call level_list,$(1),rtl_files)
+$(1)_SCRIPTS := $$(wildcard flow/$(1)/*.tcl)
+
+build/$(1)/synth.hash: $$($(1)_RTL) tools/synth.tcl $(COMMON) flow/$(1)/setup.tcl constraints/$(1).sdc FORCE
+	$$(call input_hash,$$(call synthesize,$(1),build/$(1)))
+
+build/$(1)/synth.v: build/$(1)/synth.hash
+	rm -rf build/$(1)/synth_stages
+	$$(call logged,build/$(1)/synth.log,$$(call synthesize,$(1),build/$(1)))
+	grep -h "FLOW-040" build/$(1)/synth.log
+
+build/$(1)/floorplan.hash: build/$(1)/synth.v $(COMMON) flow/common/floorplan.tcl flow/common/scan_swap.tcl $$($(1)_SCRIPTS) constraints/$(1).sdc FORCE
+	$$(call input_hash,$$(call place_and_route,$(1),flow/common/floorplan.tcl))
+
+build/$(1)/floorplan.odb build/$(1)/floorplan.def &: build/$(1)/floorplan.hash
+	$$(call logged,build/$(1)/floorplan.log,$$(call place_and_route,$(1),flow/common/floorplan.tcl))
+
+build/$(1)/place.hash: build/$(1)/floorplan.odb $(COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl $$($(1)_SCRIPTS) constraints/$(1).sdc FORCE
+	$$(call input_hash,$$(call place_and_route,$(1),flow/common/place.tcl))
+
+build/$(1)/place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/place.hash
+	$$(call logged,build/$(1)/place.log,$$(call place_and_route,$(1),flow/common/place.tcl))
+	grep -h -A3 "^worst slack max" build/$(1)/place.log
+
+$(1)-synth: build/$(1)/synth.v
+$(1)-floorplan: build/$(1)/floorplan.odb
+$(1)-place: build/$(1)/place.odb
+
+# Checks of the placed level, rerun every time
+$(1)-check: build/$(1)/place.odb
+	$$(call logged,build/$(1)/check_place.log,$$(call place_and_route,$(1),scripts/check_place.tcl))
+	tail -1 build/$(1)/check_place.log
+
+$(1)-equiv: build/$(1)/place.v
+	rm -rf build/$(1)/equiv
+	mkdir -p build/$(1)/equiv/in
+	$$(call logged,build/$(1)/equiv/ref.log,$$(call reference,$(1),build/$(1)/equiv/in/ref.v,$(REMOVED_PORTS),$$($(1)_RTL),$$($(1)_LIBS),$$($(1)_BLACKBOXES)))
+	$$(call equivalence_job,$(1),build/$(1)/place.v,build/$(1)/synth_stages,build/$(1)/equiv,$(REMOVED_PORTS),scan_en 0,$$($(1)_CLOCKS),$$($(1)_LIBS))
+	$$(call logged,build/$(1)/equiv.log,$$(call equivalence,build/$(1)/equiv))
+	tail -1 build/$(1)/equiv.log
+
+$(1)-early: build/$(1)/$$($(1)_EARLY)
+	signoff run signoff/$(1).toml --early build/$(1)/$$($(1)_EARLY)
+
+$(1)-signoff:
+	signoff run signoff/$(1).toml
+endef
+
+REMOVED_PORTS := scan_out
+mlse_tile_CLOCKS := clk
+mlse_top_CLOCKS := clk reg_clk
+mlse_top_BLACKBOXES := mlse_tile
+mlse_tile_EARLY := place.def
+mlse_top_EARLY := synth.v
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))))
+mlse_tile_LIBS := $(SS_LIBS)
+mlse_top_LIBS := $(SS_LIBS) $(NLDM)/fakeram7_64x256.lib $(NLDM)/fakeram7_256x32.lib
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# TILE VIEWS FOR THE TOP
+build/mlse_tile/abstract.hash: build/mlse_tile/place.odb $(COMMON) flow/common/abstract.tcl constraints/mlse_tile.sdc FORCE
+	$(call input_hash,$(call place_and_route,mlse_tile,flow/common/abstract.tcl))
+
+TILE_VIEWS := build/mlse_tile/mlse_tile.lef $(foreach corner,SS FF TT,build/mlse_tile/mlse_tile_$(corner).lib)
+# Each corner's view is written in a session of its own, because with several
+# corners loaded every view would get the slow corner's clock to output.
+$(TILE_VIEWS) &: build/mlse_tile/abstract.hash
+	for corner in SS FF TT; do \
+	    $(call logged,build/mlse_tile/abstract_$$corner.log,VIEW_CORNER=$$corner $(call place_and_route,mlse_tile,flow/common/abstract.tcl)); \
+	done
+
+mlse_tile-abstract: $(TILE_VIEWS)
+build/mlse_top/floorplan.hash: $(TILE_VIEWS)
+
+# FLOORPLAN AND BIT-SLICE TARGETS
+floorplan-check: build/mlse_tile/floorplan.def build/mlse_tile/place.def build/mlse_top/floorplan.def $(TILE_VIEWS)
+	python3 scripts/check_floorplan.py
+
+bitslice-check: build/mlse_tile/place.def
+	python3 scripts/check_bitslice.py build/mlse_tile/place.def build/mlse_tile/bitslice_sites.txt
+
+# GROUPS
+all: tile top
+tile: mlse_tile-place mlse_tile-abstract
+top: mlse_top-place
+
+# The flow part of CI: the tile to global placement, its checks and its proof.
+ci: mlse_tile-check mlse_tile-equiv
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) tile top
+	signoff run signoff/mlse_tile.toml
+	signoff run signoff/mlse_top.toml
+
+clean:
+	rm -rf build/mlse_tile build/mlse_top

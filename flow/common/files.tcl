@@ -1,0 +1,3 @@
+lassign $argv level name
+source flow/$level/setup.tcl
+puts [join [set $name] " "]

@@ -1,0 +1,55 @@
+source flow/common/session.tcl
+
+# DATABASE AND CONSTRAINTS
+read_db $build_dir/floorplan.odb
+read_sdc constraints/$design.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+# SLVT is kept for timing repair after the clock tree, where its share is counted.
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# REGIONS
+# Regions of the floorplan only steer the first global placement. The
+# legalizer would keep every other cell out of them, so they are released here.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# SCAN CHAINS
+source $flow_dir/common/scan_stitch.tcl
+
+# BIT SLICES
+if {[file exists $level_dir/bitslice.tcl]} {
+    source $level_dir/bitslice.tcl
+}
+
+# RESIZING
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -digits 1
+report_design_area
+
+# RESULTS
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v

@@ -1,0 +1,96 @@
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc scan_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan stitch: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {block inst} {
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $net
+    }
+    return $net
+}
+
+# CHAINS
+# Each clock's scan flops are ordered along the rows, in alternate directions
+# row by row, and cut into equal chains, so that every chain holds a band of
+# the core and neighbours in a chain sit close together.
+foreach {clock chains} $scan_chains {
+    set ranked {}
+    foreach inst [get_cells -filter "ref_name =~ SDFH*" [all_registers -clock $clock -cells]] {
+        set db_inst [sta::sta_to_db_inst $inst]
+        lassign [$db_inst getLocation] x y
+        set row [expr {$y / $row_height}]
+        lappend ranked [list $row [expr {$row % 2 ? -$x : $x}] $db_inst]
+    }
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {lindex $entry 2}]
+    set count [llength $chains]
+    set total [llength $ordered]
+    if {$total < $count} {
+        error "scan stitch: $total scan flops on $clock for $count chains"
+    }
+
+    set first 0
+    foreach chain $chains {
+        set last [expr {$first + ($total - $first) / $count - 1}]
+        incr count -1
+        set members [lrange $ordered $first $last]
+        set first [expr {$last + 1}]
+
+        # A synchronizer's first stage must not end a chain, because its
+        # output would then reach a port beside the second stage.
+        foreach pattern $scan_tail_avoid {
+            while {[string match $pattern [[lindex $members end] getName]]} {
+                set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+            }
+        }
+
+        # The loads of scan_in move to the chain's tail. Where it had none,
+        # the tail drives scan_out in place of the constant of the netlist.
+        set head [scan_net $block "scan_in\[$chain\]"]
+        set moved [lmap iterm [$head getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        set net $head
+        foreach inst $members {
+            [$inst findITerm SI] connect $net
+            set net [output_net $block $inst]
+        }
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        if {![llength $moved]} {
+            set port [$block findBTerm "scan_out\[$chain\]"]
+            set old [$port getNet]
+            $port disconnect
+            $port connect $net
+            if {$old ne "NULL"} {
+                foreach iterm [$old getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$iterm isOutputSignal] && [[$inst getMaster] getName] in {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}} {
+                        odb::dbInst_destroy $inst
+                    }
+                }
+                if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+                    odb::dbNet_destroy $old
+                }
+            }
+        }
+        puts "scan stitch: chain $chain on $clock holds [llength $members] flops"
+    }
+}

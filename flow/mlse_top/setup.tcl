@@ -1,0 +1,26 @@
+set design mlse_top
+set thread_count 8
+
+# SYNTHESIS
+# The tile is a hardened block, so its RTL is read only for its ports.
+set rtl_files [concat rtl/mlse_pkg.sv [lsearch -all -inline -not -exact [lsort [glob rtl/*.sv]] rtl/mlse_pkg.sv]]
+set blackboxes {mlse_tile}
+set ram_names {fakeram7_64x256 fakeram7_256x32}
+set block_names {mlse_tile}
+set macro_names [concat $ram_names $block_names]
+
+# FLOORPLAN
+set core_margin 2.0
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layers {M4 M5 M6 M7}
+set tile_lef [file normalize build/mlse_tile/mlse_tile.lef]
+set macro_lef(mlse_tile) $tile_lef
+foreach corner {SS FF TT} {
+    set macro_lib(mlse_tile,$corner) [file normalize build/mlse_tile/mlse_tile_$corner.lib]
+}
+
+# PLACEMENT
+set place_density 0.60
+set scan_chains {clk {0 1 2 3 4 5 6 7} reg_clk {8}}
+set scan_tail_avoid {*.meta*}
