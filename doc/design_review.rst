@@ -44,8 +44,8 @@ First review
      - A holding copy that no reset clears, a four-phase level handshake, and
        the core reads only the holding copy, which changes only while the
        handshake is idle (interface specification, "Table updates").
-     - Testbench run ``resets``: ``reg_rst_n`` in each cycle of a commit
-       transfer.
+     - Testbench run ``reset_reg``: ``reg_rst_n`` in each of 12 register
+       cycles of a commit transfer.
    * - 4
      - A core reset alone lost a rebuild, a Gray-coded epoch tore, and the
        core-in-reset bit could not cross from a core held in reset.
@@ -54,15 +54,16 @@ First review
        stay pending and repeat after a core reset, status crosses as a
        handshake snapshot, and the core acknowledges only once every tile
        holds the new set.
-     - Testbench run ``resets``: ``rst_n`` alone in mid-traffic and in each
-       cycle of a commit, with a register read in the first accepted cycle.
+     - Testbench run ``reset_core``: ``rst_n`` alone in mid-traffic and every
+       third core cycle through a commit transfer, with a register read in
+       the first accepted cycle.
    * - 5
      - A start on the first beat after reset reached the framer before the
        farthest tile left reset, so the sequencer ran one rotation behind.
      - major
      - The framer leaves reset after every tile's reset pipeline, and the
        interface specification gives edge 8 as the first accepted edge.
-     - Testbench run ``resets``: a start at edge 7 (ignored) and at edge 8.
+     - Testbench run ``reset_core``: a start at edge 7 (ignored) and at edge 8.
    * - 6
      - In a 4 x 4 array the RAMs left open bands and tiles faced each other
        across 65.6 um, against the 12 um channel rule.
@@ -88,7 +89,7 @@ First review
      - minor
      - The subtraction ``y - c1`` is 11 bits and ``y - c1 - c2`` 12 bits;
        output word ``i`` goes to half-word ``H - 14 + i``.
-     - Testbench runs ``maxtaps`` and ``workload``.
+     - Testbench runs ``cases`` (maximum taps) and ``workload``.
 
 Second review
 -------------
@@ -110,8 +111,9 @@ Second review
      - A tile with no forward pass running moves a complete set at once, and
        the core acknowledges a commit, and sends the next set, only after
        every tile has moved the set into its working table.
-     - Testbench runs ``resets`` and ``regs`` (commit right after a core
-       reset, then a second commit at once).
+     - Testbench runs ``reset_core`` and ``registers`` (a commit right after
+       a core reset, and three quick commits under traffic with EPOCH rising
+       by exactly 2).
    * - 11
      - The plan turned the RAMs by 90 degrees, which a FinFET process does
        not allow, and which DRC on abstract RAM views cannot catch.
@@ -127,7 +129,7 @@ Second review
      - A committed flag, cleared by ``reg_rst_n`` and set by a commit, and the
        core's tables-valid level: the commit repeats only while both say so.
        Software must commit again after a register-port reset.
-     - Testbench run ``resets``: both resets together, then blocks counted as
+     - Testbench runs ``reset_both`` and ``reset_reg``: blocks counted as
        dropped until a new commit.
    * - 13
      - Tap writes after a waiting commit were mixed into its tap set.
@@ -135,7 +137,7 @@ Second review
      - The commit write copies the taps into a staging copy in that cycle,
        the holding copy is filled from staging when the handshake is idle,
        and a newer commit replaces a waiting one.
-     - Testbench run ``regs``: tap writes while a commit waits.
+     - Testbench run ``registers``: tap writes during a rebuild.
    * - 14
      - The guard symbols and the polarity of a decision bit were not defined,
        so an RTL and a model sharing one assumption would pass every test.

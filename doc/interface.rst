@@ -80,7 +80,8 @@ none. ``dec_data`` and ``dec_start`` are 0 while ``dec_valid`` is low.
 At full rate, one beat every cycle with no truncated block, the block carries
 16 symbols per cycle: every 64 cycles two blocks enter and two blocks leave,
 and the latency from a block's ``smp_start`` to its ``dec_start`` is the same
-for every block.
+for every block of a stream (a stream 1 block leaves 28 cycles after the
+stream 0 block of its pair).
 
 Register port
 -------------

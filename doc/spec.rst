@@ -111,13 +111,16 @@ Path metrics
    31752 < 32768.
 
 Start of a block
-   Before step 0 all path metrics are 0, and every tail holds guard symbols
+   Before step 0 every tail holds guard symbols
    63 - M down to 58 (the last six guard symbols are state and tail together).
    Steps 0 to ``M - 1`` drop a symbol of the previous guard and their decisions
    are forced to that guard symbol: every state takes ``p_d`` with ``d`` equal
    to the guard bit of the symbol that leaves. After step ``M - 1`` every
    survivor starts from the guard's end, whatever metrics the first branches
-   used.
+   used. For the same reason the path metrics before step 0 need no clearing:
+   after step ``M - 1`` every metric carries the start metric of the guard's
+   end state, a common offset that changes no compare. The model starts from
+   0, and the tile clears them only while it is idle.
 
 End of a block
    Steps ``448 + M`` to 511 drop guard symbols 0 to ``63 - M`` and their

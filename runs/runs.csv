@@ -1,0 +1,5 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilization_pct,record
+001,04f99db,mlse_tile,synth,8,0,,,,2056,14818,,001_tile_states.rst
+001,04f99db,mlse_tile (STATES 4),synth,,,,,,1396,9583,,001_tile_states.rst
+002,f5860c3,mlse_tile,place,14.5,0,-0.1,,,2409,,62,002_first_placement.rst
+002,f5860c3,mlse_top,place,-1257.9,-1291535,-0.3,,,,,69,002_first_placement.rst
