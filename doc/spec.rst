@@ -212,6 +212,13 @@ Survivor RAM port schedule
    Forward-pass writes (one every ``32/STATES`` cycles) come first, output
    reads next, traceback reads and writes last. Per 512 cycles the port
    serves about 128 + 128 + 14 + 14 accesses with 8 states.
+   From a block's last forward write until its first two output words are
+   read, every ``32/STATES``-th cycle is kept for forward writes, whether or
+   not the next block's pass runs, and the traceback and output reads use
+   only the other cycles. A forward pass that starts at another phase holds
+   each word for up to ``32/STATES - 1`` cycles. The traceback's schedule is
+   then fixed from its start, and a block is ready 719 cycles after its last
+   beat reaches the tile with 8 states (619 with 4), whatever follows it.
 
 Top-level units
 ---------------

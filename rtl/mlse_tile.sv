@@ -178,6 +178,8 @@ module mlse_tile #(
   logic        output_data_valid;
   logic        output_data_parity;
   logic        trace_data_valid;
+  logic        trace_busy;
+  logic        output_priming;
 
   mlse_tile_survivor #(
     .STATES     (STATES),
@@ -197,6 +199,7 @@ module mlse_tile #(
     .surv_rdata         (surv_rdata),
     .trace_start        (trace_start),
     .trace_half         (trace_half),
+    .trace_window       (trace_busy | output_priming),
     .output_read_req    (output_read_req),
     .output_read_addr   (output_read_addr),
     .output_read_parity (output_read_parity),
@@ -234,7 +237,8 @@ module mlse_tile #(
     .write_addr  (trace_write_addr),
     .write_data  (trace_write_data),
     .write_grant (trace_write_grant),
-    .block_done  (block_done)
+    .block_done  (block_done),
+    .busy        (trace_busy)
   );
 
   // DECISION OUTPUT
@@ -245,6 +249,7 @@ module mlse_tile #(
     .reset_n     (reset_n_q),
     .scan_en     (scan_en),
     .block_done  (block_done),
+    .priming     (output_priming),
     .dec_grant   (dec_grant),
     .dec_ready   (dec_ready),
     .dec_valid   (dec_valid),

@@ -259,9 +259,22 @@ module mlse_tile_feed (
   assign table_free = !feed_active_q & (waiting_q == 2'd0);
 
   // CHECKS
+  // A random start state can show reset_n high before any reset, so a check applies only once
+  // reset_n has been low at an earlier edge. Both are read as sampled values, because the
+  // simulators differ in when they read a disable condition. Synthesis drops the flag.
+  bit reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!reset_n)
+      reset_seen <= 1'b1;
+
   prefetch_in_time: assert property (
-    @(posedge clk) disable iff (!reset_n)
-    (feed_active_q && feed_step_q[3:0] == 4'd15 && feed_step_q != 9'd511) |-> prefetch_full_q
+    @(posedge clk)
+    (reset_seen && reset_n && feed_active_q && feed_step_q[3:0] == 4'd15 && feed_step_q != 9'd511)
+      |-> prefetch_full_q
   );
 
 endmodule

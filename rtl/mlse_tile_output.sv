@@ -6,6 +6,7 @@ module mlse_tile_output #(
   input  logic        reset_n,
   input  logic        scan_en,
   input  logic        block_done,
+  output logic        priming,          // a finished block waits for its first two words
   input  logic        dec_grant,
   output logic        dec_ready,
   output logic        dec_valid,
@@ -64,6 +65,7 @@ module mlse_tile_output #(
   logic       last_beat;
 
   assign take_block = (phase_q == IDLE) & (done_count_q != 2'd0);
+  assign priming = (done_count_q != 2'd0) | (phase_q == PRIME);
   assign last_beat = (phase_q == SEND) & (cycle_q == 6'(LAST_BEAT));
 
   always_comb begin
@@ -165,9 +167,21 @@ module mlse_tile_output #(
   end
 
   // CHECKS
+  // A random start state can show reset_n high before any reset, so a check applies only once
+  // reset_n has been low at an earlier edge. Both are read as sampled values, because the
+  // simulators differ in when they read a disable condition. Synthesis drops the flag.
+  bit reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!reset_n)
+      reset_seen <= 1'b1;
+
   read_on_time: assert property (
-    @(posedge clk) disable iff (!reset_n)
-    (phase_q == SEND && read_req) |-> cycle_q <= read_time + 6'd1
+    @(posedge clk)
+    (reset_seen && reset_n && phase_q == SEND && read_req) |-> cycle_q <= read_time + 6'd1
   );
 
 endmodule

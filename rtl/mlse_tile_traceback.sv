@@ -16,7 +16,8 @@ module mlse_tile_traceback #(
   output logic [7:0]  write_addr,
   output logic [31:0] write_data,
   input  logic        write_grant,
-  output logic        block_done
+  output logic        block_done,
+  output logic        busy              // from the start until the last output word is written
 );
 
   localparam int STEPS = 32 / STATES;                    // steps in a survivor word
@@ -118,15 +119,36 @@ module mlse_tile_traceback #(
   assign write_data = write_data_q;
   assign block_done = write_grant & (write_index_q == 4'd0);
 
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      busy <= 1'b0;
+    else if (trace_start)
+      busy <= 1'b1;
+    else if (block_done)
+      busy <= 1'b0;
+  end
+
   // CHECKS
+  // A random start state can show reset_n high before any reset, so a check applies only once
+  // reset_n has been low at an earlier edge. Both are read as sampled values, because the
+  // simulators differ in when they read a disable condition. Synthesis drops the flag.
+  bit reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!reset_n)
+      reset_seen <= 1'b1;
+
   one_block_at_a_time: assert property (
-    @(posedge clk) disable iff (!reset_n)
-    trace_start |-> !read_active_q && !write_pending_q
+    @(posedge clk)
+    (reset_seen && reset_n && trace_start) |-> !busy
   );
 
   write_before_next_word: assert property (
-    @(posedge clk) disable iff (!reset_n)
-    word_ready |-> !write_pending_q
+    @(posedge clk)
+    (reset_seen && reset_n && word_ready) |-> !write_pending_q
   );
 
 endmodule
