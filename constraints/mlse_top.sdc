@@ -76,16 +76,34 @@ set_output_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] [get_ports {sca
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[8]}]
 
 # RESETS
-# Both resets are asynchronous at the pins and enter through a two-flop
-# synchronizer of their own domain. They get a zero delay on their own clock,
-# because a bound from a port counts the port's delay, and only the wire to the
-# first stage is bounded, to one core cycle, with no hold check.
+# Both resets are asynchronous at the pins and enter through two-flop
+# synchronizers of their own domain. rst_n has two, one at the west edge for
+# the core and one at the east edge that clears the decision port. The resets
+# get a zero delay on their own clock, because a bound from a port counts the
+# port's delay, and only the wire to each first stage is bounded, to one core
+# cycle, with no hold check.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]      ;# no hold relation to an asynchronous pin
 set_max_delay $period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]  ;# no hold relation to an asynchronous pin
+
+# SCAN PATHS FROM THE PORTS
+# In the flow's own mode scan_en and scan_in are free at the functional
+# period. scan_en is set before the shift clocks start and held while they
+# run, and scan_in is read only in shift, so their paths into clk get the
+# shift mode's bound instead: the port's share of the functional period plus
+# 0.4 of the 10 ns shift period.
+if {$mode eq "flow"} {
+    set_max_delay [expr {0.6 * $period + 4000.0}] -from [concat $core_scan_in [get_ports scan_en]] -to [get_clocks clk]
+}
+# In functional mode scan_en is held low, so every scan flop takes its D input
+# and scan_in reaches no register. The scan flops' SI setup arcs carry no
+# condition on SE, so the timer would still check them at the functional period.
+if {$mode eq "func"} {
+    set_false_path -setup -from $core_scan_in
+}
 
 # SCAN ENABLE IN THE REGISTER PORT
 # scan_en is timed on clk. It is set before the shift clocks start and held

@@ -5,7 +5,7 @@ module mlse_core_reset
   input  logic             clk,
   input  logic             rst_n_sync,
   output logic [TILES-1:0] tile_rst_n,       // stage RESET_STAGES-1, last stage is in the slice
-  output logic             sequencer_run,    // stage RESET_STAGES, released with the tiles
+  output logic             sequencer_run,    // stage RESET_STAGES-1, last stage is in the sequencer
   output logic             framer_run,       // stage RESET_STAGES+1, released after every tile
   output logic             core_in_reset
 );
@@ -17,7 +17,7 @@ module mlse_core_reset
     run_stage <= {run_stage[RESET_STAGES:1], rst_n_sync};
   end
 
-  assign sequencer_run = run_stage[RESET_STAGES];
+  assign sequencer_run = run_stage[RESET_STAGES-1];
   assign framer_run = run_stage[RESET_STAGES+1];
 
   // PER-TILE BRANCH

@@ -27,43 +27,39 @@ module mlse_framer (
 );
 
   // INPUT REGISTER
-  logic beat;
-  logic beat_start;
-
-  always_ff @(posedge clk) begin
-    if (!run) begin
-      beat <= 1'b0;
-      beat_start <= 1'b0;
-    end else begin
-      beat <= smp_valid;
-      beat_start <= smp_valid & smp_start;
-    end
-  end
-
   always_ff @(posedge clk) begin
     beat_data <= smp_data;
   end
 
-  // BLOCK STATE
+  // BEAT DECODE
+  // The beat is decoded from the port in the cycle it arrives, so that every
+  // control to the slices leaves a register here and crosses the die alone.
   logic       block_open;
   logic       block_accepted;
   logic [5:0] beat_count;
   logic [2:0] pair;
 
+  logic beat;
   logic start_block;
   logic next_beat;
   logic stray_beat;
   logic close_block;
   logic cut_short;
   logic drop_block;
+  logic pass_beat;
+  logic open_block;
 
-  assign start_block = beat & beat_start;
-  assign next_beat = beat & ~beat_start & block_open;
-  assign stray_beat = beat & ~beat_start & ~block_open;
+  assign beat = run & smp_valid;
+  assign start_block = beat & smp_start;
+  assign next_beat = beat & ~smp_start & block_open;
+  assign stray_beat = beat & ~smp_start & ~block_open;
   assign close_block = next_beat & (beat_count == 6'd63);
   assign cut_short = start_block & block_open & block_accepted;
   assign drop_block = start_block & ~tables_valid;
+  assign pass_beat = start_block ? tables_valid : (next_beat & block_accepted);
+  assign open_block = start_block & tables_valid;
 
+  // BLOCK STATE
   always_ff @(posedge clk) begin
     if (!run) begin
       block_open <= 1'b0;
@@ -86,16 +82,12 @@ module mlse_framer (
   end
 
   // TILE CONTROLS
-  logic pass_beat;
-  logic open_block;
-
-  assign pass_beat = start_block ? tables_valid : (next_beat & block_accepted);
-  assign open_block = start_block & tables_valid;
-
-  for (genvar r = 0; r < 8; r++) begin : g_pair
-    assign pair_valid[r] = pass_beat & (pair == r);
-    assign pair_start[r] = open_block & (pair == r);
-    assign pair_abort[r] = cut_short & (pair == r);
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 8; r++) begin
+      pair_valid[r] <= pass_beat & (pair == 3'(r));
+      pair_start[r] <= open_block & (pair == 3'(r));
+      pair_abort[r] <= cut_short & (pair == 3'(r));
+    end
   end
 
   // ORDER QUEUE PUSH
@@ -109,6 +101,23 @@ module mlse_framer (
     end
   end
 
+  // COUNTER EVENTS
+  logic short_event;
+  logic stray_event;
+  logic drop_event;
+
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      short_event <= 1'b0;
+      stray_event <= 1'b0;
+      drop_event <= 1'b0;
+    end else begin
+      short_event <= cut_short;
+      stray_event <= stray_beat;
+      drop_event <= drop_block;
+    end
+  end
+
   // SATURATING COUNTERS
   always_ff @(posedge clk) begin
     if (!run) begin
@@ -116,13 +125,13 @@ module mlse_framer (
       beats_stray <= 16'd0;
       blocks_dropped <= 16'd0;
     end else begin
-      if (cut_short && blocks_short != 16'hFFFF) begin
+      if (short_event && blocks_short != 16'hFFFF) begin
         blocks_short <= blocks_short + 16'd1;
       end
-      if (stray_beat && beats_stray != 16'hFFFF) begin
+      if (stray_event && beats_stray != 16'hFFFF) begin
         beats_stray <= beats_stray + 16'd1;
       end
-      if (drop_block && blocks_dropped != 16'hFFFF) begin
+      if (drop_event && blocks_dropped != 16'hFFFF) begin
         blocks_dropped <= blocks_dropped + 16'd1;
       end
     end

@@ -3,8 +3,8 @@ module mlse_sequencer
   import mlse_pkg::*;
 (
   input  logic             clk,
-  input  logic             run,              // low holds the sequencer in reset
-  input  logic             out_enable,       // synchronized rst_n, clears the outputs at once
+  input  logic             rst_n,            // asynchronous core reset pin
+  input  logic             run_in,           // one stage before the tiles' release
 
   // ORDER QUEUE
   input  logic             push,
@@ -29,6 +29,29 @@ module mlse_sequencer
   // column from the tile's own to the last, and the output register.
   localparam int ARRIVAL_BASE = 2 + DEC_LATENCY + COLUMNS + 1;
 
+  // LOCAL RESET
+  // The last reset stage is taken here, so that the reset crosses the die
+  // between two registers and releases the sequencer with the tiles.
+  logic run;
+
+  always_ff @(posedge clk) begin
+    run <= run_in;
+  end
+
+  // PUSH REGISTER
+  // The framer's push crosses the die and is captured before it touches the queue.
+  logic       push_q;
+  logic [2:0] push_pair_q;
+
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      push_q <= 1'b0;
+    end else begin
+      push_q <= push;
+    end
+    push_pair_q <= push_pair;
+  end
+
   // ORDER QUEUE
   logic [15:0][2:0] queue;
   logic [3:0]       write_pointer;
@@ -37,8 +60,8 @@ module mlse_sequencer
   logic             pop;
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_pointer] <= push_pair;
+    if (push_q) begin
+      queue[write_pointer] <= push_pair_q;
     end
   end
 
@@ -48,13 +71,13 @@ module mlse_sequencer
       read_pointer <= 4'd0;
       queue_count <= 5'd0;
     end else begin
-      if (push) begin
+      if (push_q) begin
         write_pointer <= write_pointer + 4'd1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 4'd1;
       end
-      queue_count <= queue_count + 5'(push) - 5'(pop);
+      queue_count <= queue_count + 5'(push_q) - 5'(pop);
     end
   end
 
@@ -140,8 +163,19 @@ module mlse_sequencer
     end
   end
 
-  // The synchronized reset gates the port directly, so dec_valid falls two edges
-  // after rst_n instead of waiting for the reset pipeline.
+  // PORT GATE
+  // rst_n has a synchronizer of its own beside the port, so that dec_valid
+  // falls two edges after rst_n without a wire from the west edge. Its release
+  // may differ by a cycle from the core's, which is harmless because the output
+  // register stays clear for far longer.
+  logic out_enable;
+
+  mlse_sync u_sync_rst_n (
+    .clk      (clk),
+    .async_in (rst_n),
+    .sync_out (out_enable)
+  );
+
   assign dec_valid = out_valid & out_enable;
   assign dec_start = out_start & out_enable;
   assign dec_data = out_data & {16{out_enable}};

@@ -44,8 +44,12 @@ module mlse_table_builder
   logic [4:0] settle_count;
   logic       pending_any;
 
+  // The pending levels cross the die from the slices and are captured before they are combined.
+  logic [TILES-1:0] pending_q;
+
   always_ff @(posedge clk) begin
-    pending_any <= |tbl_pending;
+    pending_q <= tbl_pending;
+    pending_any <= |pending_q;
   end
 
   // HANDSHAKE AND SEQUENCE

@@ -188,8 +188,8 @@ module mlse_top
 
   mlse_sequencer u_sequencer (
     .clk        (clk),
-    .run        (sequencer_run),
-    .out_enable (rst_n_sync),
+    .rst_n      (rst_n),
+    .run_in     (sequencer_run),
     .push       (push),
     .push_pair  (push_pair),
     .ready      (ready),

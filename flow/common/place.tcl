@@ -34,9 +34,21 @@ if {[file exists $level_dir/bitslice.tcl]} {
 }
 
 # RESIZING
+# A level that sets a fanout limit gets its wide nets, the scan enable above
+# all, built as buffer trees rather than as chains along their loads.
 estimate_parasitics -placement
 buffer_ports
+if {[info exists place_max_fanout]} {
+    set_max_fanout $place_max_fanout [current_design]
+}
 repair_design
+detailed_placement
+
+# SETUP REPAIR
+# Hold waits for the repair after the clock tree, because ideal clocks show
+# none of the skew that it has to cover.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

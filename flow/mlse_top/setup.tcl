@@ -22,5 +22,6 @@ foreach corner {SS FF TT} {
 
 # PLACEMENT
 set place_density 0.60
+set place_max_fanout 24
 set scan_chains {clk {0 1 2 3 4 5 6 7} reg_clk {8}}
 set scan_tail_avoid {*.meta*}
