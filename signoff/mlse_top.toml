@@ -52,7 +52,7 @@ reason = "scan flops are swapped in after synthesis and the top's own flops are 
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset pin reaches only the two-flop synchronizer of its own domain (u_sync_rst_n, u_sync_reg_rst_n)"
+reason = "each reset pin reaches only two-flop synchronizers of its own domain (u_sync_rst_n and, for the output gating at the east edge, u_sequencer.u_sync_rst_n; u_sync_reg_rst_n)"
 
 [[crossing]]
 scheme = "other"
