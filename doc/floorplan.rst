@@ -352,11 +352,11 @@ Tile with ``sbuf_ce`` on the south edge             fail      1 failed
 Open items
 ----------
 
-* The top's worst setup paths at placement cross the die in one cycle: the
-  framer's sample register to the slice of tile 12 (``smp_data[13]``,
-  -840 ps), the sequencer to ``dec_data`` (-686 ps) and ``scan_en`` to the
-  tiles (-631 ps). The first needs a register stage near the band mouths or a
-  pipelined broadcast, which is RTL work.
+* At the first placement the top missed by 1.26 ns on paths that crossed
+  the die with logic on them. Once every crossing ran flop to flop and the
+  place stage repaired setup, the placed top met with +315 ps at SS with
+  ideal clocks (runs table, run 004). A global route estimate of the same
+  database read +151 ps, so the 500 um hops lose about 170 ps to real wires.
 * The peak of 135% under the north band's sample RAMs is what detailed
   routing will meet first. Should it fail there, the stretch of RAM pins can
   start further east, or the strip grow from 4.32 um.

@@ -256,7 +256,11 @@ Register port and crossings
 Resets
    Each reset is synchronized in its own domain and acts synchronously. The
    core reset reaches each tile through a pipeline of registers of the same
-   depth for every tile, and the framer leaves reset after every tile.
+   depth for every tile, and the framer leaves reset after every tile. The
+   output sequencer takes the last stage of that pipeline locally, and the
+   decision outputs are gated by a second synchronizer of ``rst_n`` at the
+   east edge, so that ``dec_valid`` falls two edges after ``rst_n`` without a
+   path across the die.
 
 Memories
    One ``fakeram7_64x256`` sample RAM and one ``fakeram7_256x32`` survivor RAM

@@ -3,3 +3,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,ut
 001,04f99db,mlse_tile (STATES 4),synth,,,,,,1396,9583,,001_tile_states.rst
 002,f5860c3,mlse_tile,place,14.5,0,-0.1,,,2409,,62,002_first_placement.rst
 002,f5860c3,mlse_top,place,-1257.9,-1291535,-0.3,,,,,69,002_first_placement.rst
+004,dfa0aca,mlse_tile,place,36.0,0,-0.1,,,,16303,62.3,004_top_place_timing.rst
+004,dfa0aca,mlse_top,place,315.2,0,0.4,,,,19316,67.9,004_top_place_timing.rst
