@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 include tools/tools.mk
+include scripts/checks.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c

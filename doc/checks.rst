@@ -1,0 +1,138 @@
+Project checks
+==============
+
+The sign-off command judges most of the design. We keep a few short checks of
+our own for what it does not cover: the scan chains in simulation, a
+four-state reset test, flat timing across the tile boundary, and the targets
+of the specification that it does not measure. Each check exits non-zero on a
+failure and also when it cannot run, so a missing file, an unread line, a
+crash or a time-out fails. Each prints one summary line with its figure.
+
+The make targets are in ``scripts/checks.mk``. Their inputs are make
+variables, with the final results in ``build/<level>/`` as defaults, and the
+work files go to ``build/checks/``. The simulator command line is in
+``tools/``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 16 18 28
+
+   * - Check
+     - What it checks
+     - Target
+     - Run
+     - Last result
+   * - Scan shift
+     - A random pattern is shifted through every chain with ``scan_en`` high
+       and both clocks at 100 MHz. It must leave ``scan_out`` after exactly
+       the traced chain length, bit for bit, at the polarity of the traced
+       inversions.
+     - Scan chains of both levels
+     - ``make check-scan-mlse_tile``, ``make check-scan-mlse_top``
+     - PASS on the placed netlists at 9f33516: tile 8 chains of 338 to 339
+       flops, top 9 chains of 770 to 5907 flops
+   * - Four-state reset
+     - From an all-X start and 100 ns of reset, no control output is X or Z
+       at a clock edge, and data outputs are known whenever their valid is
+       high.
+     - Resets in the interface specification
+     - ``make check-xprop-mlse_tile``, ``make check-xprop-mlse_top``
+     - PASS on the synthesized netlists at 9f33516: tile 833 cycles, top 1091
+       core cycles, no unknown sample, every decision beat out
+   * - Flat timing
+     - Setup and hold of the top with all 16 tiles linked from their netlist
+       and parasitics, in func and shift, at SS and FF.
+     - Clock, port and scan shift timing across the tile boundary
+     - ``make check-flat-timing``
+     - Not run: the routed netlists and SPEF do not exist yet
+   * - Targets
+     - SLVT share of each level, tile utilization, IR drop of top and tile
+       added per rail.
+     - Vt mix, floorplan, IR drop
+     - ``make check-targets-mlse_tile``, ``make check-targets-mlse_top``
+     - Tile PASS on the placed DEF at 9f33516 (SLVT 0%, utilization 58.00%).
+       Top SLVT 0% on the placed DEF, IR not run
+   * - Floorplan
+     - Utilization, outline, channels, pin sides, layers, orientations and
+       chains.
+     - Floorplan, pins, layers
+     - ``make floorplan-check``
+     - See the runs table
+   * - Bit slices
+     - Scripted registers within 1 um of their sites after legalization.
+     - Bit slices
+     - ``make bitslice-check``
+     - See the runs table
+   * - Placed design
+     - Constraints that match nothing and unconstrained endpoints.
+     - Constraints
+     - ``make mlse_tile-check``
+     - See the runs table
+
+Inputs
+------
+
+=======================  ==========================================  =======================
+Variable                 Default                                     Used by
+=======================  ==========================================  =======================
+``CHECK_TILE_NETLIST``   ``build/mlse_tile/final.v``                 scan shift, flat timing
+``CHECK_TOP_NETLIST``    ``build/mlse_top/final.v``                  scan shift, flat timing
+``XPROP_TILE_NETLIST``   ``build/mlse_tile/synth.v``                 four-state reset
+``XPROP_TOP_NETLIST``    ``build/mlse_top/synth.v``                  four-state reset
+``FLAT_TILE_SPEF``       ``build/mlse_tile/final.spef``              flat timing
+``FLAT_TOP_SPEF``        ``build/mlse_top/final.spef``               flat timing
+``TARGETS_TILE_DEF``     ``build/mlse_tile/final.def``               targets
+``TARGETS_TOP_DEF``      ``build/mlse_top/final.def``                targets
+``IR_TILE_REPORT``       ``build/signoff/mlse_tile/report.json``     targets (top)
+``IR_TOP_REPORT``        ``build/signoff/mlse_top/report.json``      targets (top)
+=======================  ==========================================  =======================
+
+The placed netlists stand in with ``CHECK_TILE_NETLIST=build/mlse_tile/place.v``
+and ``CHECK_TOP_NETLIST=build/mlse_top/place.v``, which is how the scan results
+above were taken.
+
+Notes
+-----
+
+* The chains are traced from each ``scan_in`` through buffers, inverters,
+  scan flops and, at the top, each tile's own chain. ASAP7's scan flop has
+  only ``QN``, so every flop inverts, and the expected polarity at
+  ``scan_out`` is the parity of all inversions on the chain. Each chain gets
+  its own pattern, so that swapped or joined chains show.
+* At the top, both benches run the tile's netlist inside every tile instance
+  and the behavioural RAM models.
+* The four-state top bench writes four taps and a commit, polls STATUS until
+  the tables are valid, sends one block pair and reads EPOCH. Control outputs
+  are ``dec_valid``, ``dec_start``, ``reg_ack`` and ``reg_rdata`` at the top,
+  and ``dec_valid``, ``tbl_pending``, ``dec_ready``, ``sbuf_ce``, ``sbuf_we``,
+  ``surv_ce`` and ``surv_we`` in the tile. Outputs are sampled between clock
+  edges, where the zero-delay netlist has settled.
+* ASAP7 has one set of RC rules, so flat timing reads each level's one SPEF
+  for both corners. Each tile instance gets the tile's SPEF by its instance
+  path. The constraints are the top's, in the mode given to them.
+* The SLVT share counts standard cells of the level itself, without tap,
+  filler and decap cells. At the top the tiles are not counted, because
+  each tile is held to the same limit.
+* The IR budget is 2% for the top and 1% for the tile, 3% per rail in all.
+  Each share and the sum are checked for every rail that sign-off reports.
+
+Failure tests
+-------------
+
+Each check was seen to fail on a bad input:
+
+* Scan shift: one scan flop's ``SE`` tied low in a copy of the placed tile
+  gave 106 wrong and 33 unknown bits on chain 4, and an expected polarity
+  flipped on chain 3 gave every bit wrong.
+* Four-state reset: a copy of the synthesized tile whose ``dec_ready`` flop
+  feeds back on itself, so that it is never reset, gave ``dec_ready`` unknown
+  at every sample and no decision beat.
+* Flat timing: without the routed files it stops with the names of the
+  missing files. On the placed netlists with estimated parasitics and no clock
+  tree it fails on clock latency, which shows that the 16 tiles link, their
+  SPEF is read by path and both modes and corners are reported.
+* Targets: a tile DEF with four common cells renamed to SLVT gave 51.1%, and a
+  tile report with 1.4% on VDD failed the tile's share.
