@@ -5,3 +5,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,ut
 002,f5860c3,mlse_top,place,-1257.9,-1291535,-0.3,,,,,69,002_first_placement.rst
 004,dfa0aca,mlse_tile,place,36.0,0,-0.1,,,,16303,62.3,004_top_place_timing.rst
 004,dfa0aca,mlse_top,place,315.2,0,0.4,,,,19316,67.9,004_top_place_timing.rst
+005,9f33516,mlse_top,place,182.4,0,0.1,,,2988.7,20309,68,005_top_clock.rst
+005,9f33516,mlse_top,cts,57.8,0,8.4,,,3218.5,23082,68,005_top_clock.rst
+005,9f33516,mlse_top,global_route,93.8,0,7.5,0,,3444.8,24874,68,005_top_clock.rst
+005,9f33516,mlse_top,route,178.9,0,4.5,0,0,3444.8,24874,68,005_top_clock.rst

@@ -25,3 +25,7 @@ set place_density 0.60
 set place_max_fanout 24
 set scan_chains {clk {0 1 2 3 4 5 6 7} reg_clk {8}}
 set scan_tail_avoid {*.meta*}
+
+# CLOCK TREE AND ROUTING
+set clock_layers M5-M7              ;# clock nets that reach no register
+set hold_margin 5.0                 ;# ps, at the clock tree and at global route
