@@ -93,3 +93,8 @@ scheme = "static"
 from = ["scan_en"]
 modes = ["shift"]
 reason = "scan_en is set before the shift clocks start and held while they run"
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/faults/early_ready.patch"
+fails = "bench"

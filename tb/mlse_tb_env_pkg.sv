@@ -799,6 +799,7 @@ package mlse_tb_env_pkg;
     // SUSTAINED WORKLOAD
     task test_workload();
       int periods = 24;
+      int pairs = periods + 8;
       longint latency[2][64];
       longint first;
       longint last;
@@ -808,17 +809,17 @@ package mlse_tb_env_pkg;
       noise = 8;
       start_up(set);
 
-      // One more round of tiles follows the measured periods, so that every measured block
-      // shares its tile with a following block as in sustained traffic.
+      // One more round of tiles follows the measured periods, so that the figure covers only
+      // blocks that share their tile with a following block. The latency rule holds for all.
       pairs_started = 0;
-      set_traffic(1'b1, 0, 0, 0, periods + 8);
-      while (pairs_started < periods + 8 || generator_pair != null)
+      set_traffic(1'b1, 0, 0, 0, pairs);
+      while (pairs_started < pairs || generator_pair != null)
         @(negedge vif.clk);
       @(negedge vif.clk);
       set_traffic(1'b0);
       drain("workload");
 
-      for (int p = 0; p < periods; p++) begin
+      for (int p = 0; p < pairs; p++) begin
         if (!start_cycle_of.exists(p) || !dec_start_of.exists(2 * p) || !dec_start_of.exists(2 * p + 1)) begin
           fail($sformatf("workload: pair %0d has no start or no decisions", p));
           return;
@@ -839,20 +840,17 @@ package mlse_tb_env_pkg;
 
       for (int s = 0; s < 2; s++) begin
         string text = "";
-        for (int p = 0; p < periods; p++)
+        for (int p = 0; p < pairs; p++)
           text = {text, $sformatf(" %0d", latency[s][p])};
         note($sformatf("stream %0d latencies:%s", s, text));
       end
 
+      // Interface specification, Decision output: the same latency for every block of a stream
       for (int s = 0; s < 2; s++)
-        for (int p = 0; p < periods; p++) begin
-          if (p + 8 < periods && latency[s][p + 8] > latency[s][p])
-            fail($sformatf("workload: stream %0d latency grows from %0d cycles at pair %0d to %0d at pair %0d",
-                           s, latency[s][p], p, latency[s][p + 8], p + 8));
-          else if (latency[s][p] != latency[s][0])
-            fail($sformatf("workload: stream %0d latency %0d cycles at pair %0d, %0d at pair 0",
-                           s, latency[s][p], p, latency[s][0]));
-        end
+        for (int p = 1; p < pairs; p++)
+          if (latency[s][p] != latency[s][0])
+            fail($sformatf("workload: stream %0d latency %0d cycles at pair %0d, %0d at pair 0%s",
+                           s, latency[s][p], p, latency[s][0], (p >= periods) ? " (last round)" : ""));
     endtask
 
     // RANDOM TRAFFIC
@@ -954,6 +952,131 @@ package mlse_tb_env_pkg;
       stop_traffic_between_blocks();
       source.delete();
       drain("tapchange");
+      test_loads_at_block_starts(sets[2]);
+    endtask
+
+    // TABLE LOADS AT BLOCK STARTS
+    // Called at a falling clk edge, so the first beat is taken at the next rising edge
+    task send_pair_now(mlse_block_pair pair);
+      for (int n = 0; n < BLOCK_BEATS; n++) begin
+        drive_beat(n == 0, pair.beat[n]);
+        @(negedge vif.clk);
+      end
+      drive_idle();
+    endtask
+
+    // COMMIT write offset cycles after the first beat
+    task commit_after_first_beat(mlse_tap_set set, mlse_block_pair pair, int offset);
+      realtime write_edge;
+      realtime first_edge;
+      realtime beat_edge;
+      int reg_waits = 1;
+      real measured;
+
+      // A transfer that starts after falling reg_clk edge k - 1 raises reg_req at edge k and
+      // writes at the second rising edge after it.
+      @(negedge vif.reg_clk);
+      while ((reg_waits + 1.5) * REG_PERIOD - offset * clk_period < 2 * clk_period)
+        reg_waits++;
+      write_edge = $realtime + (reg_waits + 1.5) * REG_PERIOD;
+      first_edge = write_edge - offset * clk_period;
+      fork
+        begin
+          @(negedge vif.clk);
+          while ($realtime + clk_period < first_edge)
+            @(negedge vif.clk);
+          beat_edge = $realtime + clk_period / 2.0;
+          send_pair_now(pair);
+        end
+        begin
+          repeat (reg_waits - 1)
+            @(negedge vif.reg_clk);
+          commit(set);
+        end
+      join
+
+      measured = (reg_ack_time - beat_edge) / clk_period;
+      if (measured < offset - 1.0 || measured > offset + 1.0)
+        fail($sformatf("bench: COMMIT written %0.1f cycles after the first beat, %0d intended",
+                       measured, offset));
+    endtask
+
+    // A pair is used only if every load cut short between the two sets, in either direction,
+    // decodes differently from both whole sets in both streams.
+    function bit tells_partial_loads(mlse_tap_set sets[2], mlse_block_pair pair);
+      for (int s = 0; s < 2; s++) begin
+        mlse_tables tables[2];
+        bit [DATA_SYMBOLS-1:0] whole[2];
+        for (int n = 0; n < 2; n++) begin
+          tables[n] = new();
+          tables[n].build(sets[n], s);
+          whole[n] = decode_tables(tables[n], s, pair);
+        end
+        if (whole[0] == whole[1])
+          return 1'b0;
+        for (int n = 0; n < 2; n++)
+          for (int count = 1; count < TABLE_ENTRIES; count++) begin
+            bit [DATA_SYMBOLS-1:0] bits = decode_tables(tables[n].mixed(tables[1 - n], count), s, pair);
+            if (bits == whole[0] || bits == whole[1])
+              return 1'b0;
+          end
+      end
+      return 1'b1;
+    endfunction
+
+    // Offsets of the COMMIT write after the first beat at the default clk period. The load then
+    // reaches the tiles while the pair's first sample enters them, so that a set would be taken
+    // before entry 11 is written.
+    localparam int LOAD_FIRST_OFFSET = 42;
+    localparam int LOAD_STEP = 5;
+    localparam int LOAD_OFFSETS = 3;
+
+    task test_loads_at_block_starts(mlse_tap_set base);
+      mlse_tap_set sets[2];
+      mlse_block_pair pairs[$];
+      int changed[4] = '{0, M + 1, 7, 8 + M};   // taps 0 and M + 1 of both streams
+      realtime took;
+
+      // Two sets that differ in every entry, T1 through tap 0 and T2 through tap M + 1
+      sets[0] = new("load X");
+      sets[1] = new("load Y");
+      for (int index = 0; index < 14; index++) begin
+        sets[0].set_register(index, base.register_value(index));
+        sets[1].set_register(index, base.register_value(index));
+      end
+      for (int s = 0; s < 2; s++) begin
+        sets[1].tap_i[s][0] = (base.tap_i[s][0] > 0) ? base.tap_i[s][0] - 70 : base.tap_i[s][0] + 70;
+        sets[1].tap_q[s][0] = -base.tap_q[s][0] / 2;
+        sets[1].tap_i[s][M + 1] = (base.tap_i[s][M + 1] > 0) ? base.tap_i[s][M + 1] - 30 : base.tap_i[s][M + 1] + 30;
+        sets[1].tap_q[s][M + 1] = (base.tap_q[s][M + 1] > 0) ? base.tap_q[s][M + 1] - 30 : base.tap_q[s][M + 1] + 30;
+      end
+
+      for (int attempt = 0; attempt < 40 && pairs.size() < 4; attempt++) begin
+        mlse_block_pair pair = new();
+        pair.make(sets[attempt % 2], 24);
+        if (tells_partial_loads(sets, pair))
+          pairs.push_back(pair);
+      end
+      if (pairs.size() == 0) begin
+        fail("bench: no pair tells a partial load from both table sets");
+        return;
+      end
+      note($sformatf("loads at block starts: %0d pairs, COMMIT %0d to %0d cycles after the first beat",
+                     pairs.size(), LOAD_FIRST_OFFSET, LOAD_FIRST_OFFSET + LOAD_STEP * (LOAD_OFFSETS - 1)));
+
+      // Each offset in every tile pair, one lone pair a rebuild
+      write_taps(sets[0]);
+      commit(sets[0]);
+      wait_rebuild("load X", took);
+      for (int round = 0; round < 8 * LOAD_OFFSETS; round++) begin
+        mlse_tap_set next = sets[(round + 1) % 2];
+        int offset = LOAD_FIRST_OFFSET + LOAD_STEP * (round / 8);
+        foreach (changed[c])
+          reg_write(tap_address(changed[c]), next.register_value(changed[c]));
+        commit_after_first_beat(next, pairs[round % pairs.size()], offset);
+        wait_rebuild($sformatf("load %0d cycles after a first beat", offset), took);
+      end
+      drain("loads at block starts");
     endtask
 
     // REGISTER PORT
@@ -1060,6 +1183,12 @@ package mlse_tb_env_pkg;
     endtask
 
     // CORE RESET ALONE
+    // The reset at the end of a traceback falls TRACE_LEAD - round cycles before the ninth pair
+    // would leave. At the default clk period the middle round cuts the traceback between its
+    // last two survivor words.
+    localparam int TRACE_LEAD = 37;
+    localparam int TRACE_ROUNDS = 11;
+
     task test_reset_core();
       logic [15:0] status;
       logic [15:0] data;
@@ -1163,7 +1292,45 @@ package mlse_tb_env_pkg;
           fail($sformatf("EPOCH %0d after a core reset %0d cycles into a commit", data, offset));
       end
 
-      // Uncommitted tap writes before a core reset
+      // Core reset at the end of a traceback. The ninth pair after a reset reaches tiles 0 and 1
+      // again, and its first pair shows whatever the previous reset left in those tiles.
+      drain("before the traceback offsets");
+      core_reset_fall();
+      wait_ns(RESET_LENGTH);
+      core_reset_release(0);
+      wait_rebuild("core reset before the traceback offsets", took);
+      for (int round = 0; round < TRACE_ROUNDS; round++) begin
+        int checked = blocks_checked;
+        int first_pair = pairs_accepted;
+        int waited = 0;
+        longint latency;
+        longint fall_cycle;
+        pairs_started = 0;
+        set_traffic(1'b1, 0, 0, 0, 9);
+        while (!dec_start_of.exists(2 * first_pair) && waited < 2000) begin
+          @(negedge vif.clk);
+          waited++;
+        end
+        if (pairs_accepted < first_pair + 9 || !dec_start_of.exists(2 * first_pair)) begin
+          fail($sformatf("traceback offset %0d: nine pairs not accepted or pair %0d not out", round,
+                         first_pair));
+          break;
+        end
+        latency = dec_start_of[2 * first_pair] - start_cycle_of[first_pair];
+        fall_cycle = start_cycle_of[first_pair + 8] + latency - TRACE_LEAD + round;
+        while (cycle < fall_cycle)
+          @(negedge vif.clk);
+        if (blocks_checked < checked + 2)
+          fail($sformatf("traceback offset %0d: pair %0d not decoded %0d cycles after its start",
+                         round, first_pair, cycle - start_cycle_of[first_pair]));
+        core_reset_now();
+        wait_ns(RESET_LENGTH);
+        core_reset_release(0);
+        wait_rebuild($sformatf("core reset at traceback offset %0d", round), took);
+      end
+
+      // Uncommitted tap writes before a core reset. Its first pair also checks the last
+      // traceback offset.
       write_taps(sets[0]);
       core_reset_fall();
       wait_ns(RESET_LENGTH);

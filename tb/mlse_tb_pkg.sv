@@ -133,8 +133,45 @@ package mlse_tb_pkg;
     return int'(GUARD_SYMBOLS[index]);
   endfunction
 
-  function automatic bit [DATA_SYMBOLS-1:0] reference_decode(mlse_tap_set set, int stream,
-                                                              mlse_block_pair pair);
+  // TABLES AS THE TABLE BUILDER SENDS THEM
+  // Entries 0 to STATES - 1 are T1, the rest T2, in the order of the broadcast.
+  localparam int TABLE_ENTRIES = 12;
+
+  class mlse_tables;
+    int entry_i[TABLE_ENTRIES];
+    int entry_q[TABLE_ENTRIES];
+
+    function void build(mlse_tap_set set, int stream);
+      for (int j = 0; j < STATES; j++) begin
+        entry_i[j] = set.tap_i[stream][0];
+        entry_q[j] = set.tap_q[stream][0];
+        for (int i = 1; i <= M; i++) begin
+          entry_i[j] += symbol(1'((j >> (M - i)) & 1)) * set.tap_i[stream][i];
+          entry_q[j] += symbol(1'((j >> (M - i)) & 1)) * set.tap_q[stream][i];
+        end
+      end
+      for (int j = 0; j < (1 << (L - 1)); j++) begin
+        entry_i[STATES + j] = set.tap_i[stream][M + 1];
+        entry_q[STATES + j] = set.tap_q[stream][M + 1];
+        for (int i = 2; i <= L; i++) begin
+          entry_i[STATES + j] += symbol(1'((j >> (L - i)) & 1)) * set.tap_i[stream][M + i];
+          entry_q[STATES + j] += symbol(1'((j >> (L - i)) & 1)) * set.tap_q[stream][M + i];
+        end
+      end
+    endfunction
+
+    // The first count entries of next over the rest of this set, a load cut short
+    function mlse_tables mixed(mlse_tables next, int count);
+      mixed = new();
+      for (int j = 0; j < TABLE_ENTRIES; j++) begin
+        mixed.entry_i[j] = (j < count) ? next.entry_i[j] : entry_i[j];
+        mixed.entry_q[j] = (j < count) ? next.entry_q[j] : entry_q[j];
+      end
+    endfunction
+  endclass
+
+  function automatic bit [DATA_SYMBOLS-1:0] decode_tables(mlse_tables tables, int stream,
+                                                           mlse_block_pair pair);
     int t1_i[8];
     int t1_q[8];
     int t2_i[8];
@@ -150,22 +187,13 @@ package mlse_tb_pkg;
     int start_tail = 0;
     int state = 0;
 
-    // Tables
     for (int j = 0; j < STATES; j++) begin
-      t1_i[j] = set.tap_i[stream][0];
-      t1_q[j] = set.tap_q[stream][0];
-      for (int i = 1; i <= M; i++) begin
-        t1_i[j] += symbol(1'((j >> (M - i)) & 1)) * set.tap_i[stream][i];
-        t1_q[j] += symbol(1'((j >> (M - i)) & 1)) * set.tap_q[stream][i];
-      end
+      t1_i[j] = tables.entry_i[j];
+      t1_q[j] = tables.entry_q[j];
     end
     for (int j = 0; j < (1 << (L - 1)); j++) begin
-      t2_i[j] = set.tap_i[stream][M + 1];
-      t2_q[j] = set.tap_q[stream][M + 1];
-      for (int i = 2; i <= L; i++) begin
-        t2_i[j] += symbol(1'((j >> (L - i)) & 1)) * set.tap_i[stream][M + i];
-        t2_q[j] += symbol(1'((j >> (L - i)) & 1)) * set.tap_q[stream][M + i];
-      end
+      t2_i[j] = tables.entry_i[STATES + j];
+      t2_q[j] = tables.entry_q[STATES + j];
     end
 
     // Start from the guard's end
@@ -243,6 +271,13 @@ package mlse_tb_pkg;
       state = ((state & ((1 << (M - 1)) - 1)) << 1) | d;
     end
     return result;
+  endfunction
+
+  function automatic bit [DATA_SYMBOLS-1:0] reference_decode(mlse_tap_set set, int stream,
+                                                              mlse_block_pair pair);
+    mlse_tables tables = new();
+    tables.build(set, stream);
+    return decode_tables(tables, stream, pair);
   endfunction
 
   // EXPECTED BLOCKS
