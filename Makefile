@@ -7,7 +7,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci signoff clean tile top floorplan-check bitslice-check tools-check $(foreach level,mlse_tile mlse_top,$(foreach stage,synth floorplan place check equiv early signoff,$(level)-$(stage))) mlse_tile-abstract
+.PHONY: FORCE all ci signoff clean tile tile-final top floorplan-check bitslice-check tools-check $(foreach level,mlse_tile mlse_top,$(foreach stage,synth floorplan place cts route gds check equiv early signoff,$(level)-$(stage))) mlse_tile-abstract mlse_tile-views
 
 LEVELS := mlse_tile mlse_top
 .DEFAULT_GOAL := all
@@ -53,9 +53,38 @@ build/$(1)/place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/place
 	$$(call logged,build/$(1)/place.log,$$(call place_and_route,$(1),flow/common/place.tcl))
 	grep -h -A3 "^worst slack max" build/$(1)/place.log
 
+build/$(1)/cts.hash: build/$(1)/place.odb $(COMMON) flow/common/cts.tcl $$($(1)_SCRIPTS) constraints/$(1).sdc FORCE
+	$$(call input_hash,$$(call place_and_route,$(1),flow/common/cts.tcl))
+
+build/$(1)/cts.odb build/$(1)/cts.def &: build/$(1)/cts.hash
+	$$(call logged,build/$(1)/cts.log,$$(call place_and_route,$(1),flow/common/cts.tcl))
+	grep -h "^vt mix" build/$(1)/cts.log
+
+build/$(1)/route.hash: build/$(1)/cts.odb $(COMMON) flow/common/route.tcl $$($(1)_SCRIPTS) constraints/$(1).sdc FORCE
+	$$(call input_hash,$$(call place_and_route,$(1),flow/common/route.tcl))
+
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.hash
+	$$(call logged,build/$(1)/route.log,$$(call place_and_route,$(1),flow/common/route.tcl))
+	grep -h "^corner \|^vt mix\|^route:" build/$(1)/route.log
+
+# The layer map is the platform's. Its LEF paths count from the DEF's folder,
+# or the GDS loses its vias with a warning only.
+build/$(1)/final.lyt: $(COMMON)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $$@ --reference-dir build/$(1) --lef-files $$(PLATFORM_LEFS) $$($(1)_LEFS)
+
+build/$(1)/final.gds: build/$(1)/final.def build/$(1)/final.lyt $$($(1)_GDS)
+	$$(call logged,build/$(1)/gds.log,GDS_ALLOW_EMPTY='$$($(1)_EMPTY_GDS)' klayout -zz \
+	    -rd design_name=$(1) -rd in_def=build/$(1)/final.def -rd in_files="$$(PLATFORM_GDS) $$($(1)_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=build/$(1)/final.lyt -rd out_file=$$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
 $(1)-synth: build/$(1)/synth.v
 $(1)-floorplan: build/$(1)/floorplan.odb
 $(1)-place: build/$(1)/place.odb
+$(1)-cts: build/$(1)/cts.odb
+$(1)-route: build/$(1)/final.odb
+$(1)-gds: build/$(1)/final.gds
 
 # Checks of the placed level, rerun every time
 $(1)-check: build/$(1)/place.odb
@@ -88,21 +117,42 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(first
 mlse_tile_LIBS := $(SS_LIBS)
 mlse_top_LIBS := $(SS_LIBS) $(NLDM)/fakeram7_64x256.lib $(NLDM)/fakeram7_256x32.lib
 
+# GDS MERGE
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LEFS := $(shell echo 'source flow/common/platform.tcl; puts [concat $$tech_lef $$cell_lefs]' | tclsh)
+PLATFORM_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+mlse_top_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef build/mlse_tile/mlse_tile.lef
+mlse_top_GDS := build/mlse_tile/final.gds
+mlse_top_EMPTY_GDS := fakeram.*
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # TILE VIEWS FOR THE TOP
-build/mlse_tile/abstract.hash: build/mlse_tile/place.odb $(COMMON) flow/common/abstract.tcl constraints/mlse_tile.sdc FORCE
-	$(call input_hash,$(call place_and_route,mlse_tile,flow/common/abstract.tcl))
+# The views come from the placed tile, which CI reaches, unless
+# TILE_VIEWS_FROM=final asks for the routed tile with its extracted parasitics.
+TILE_VIEWS_FROM ?= place
+ifeq ($(TILE_VIEWS_FROM),final)
+TILE_VIEW_SCRIPT := flow/common/final.tcl
+TILE_VIEW_INPUTS := build/mlse_tile/final.odb build/mlse_tile/final.spef
+else
+TILE_VIEW_SCRIPT := flow/common/abstract.tcl
+TILE_VIEW_INPUTS := build/mlse_tile/place.odb
+endif
+
+build/mlse_tile/abstract.hash: $(TILE_VIEW_INPUTS) $(COMMON) $(TILE_VIEW_SCRIPT) constraints/mlse_tile.sdc FORCE
+	$(call input_hash,$(call place_and_route,mlse_tile,$(TILE_VIEW_SCRIPT)))
 
 TILE_VIEWS := build/mlse_tile/mlse_tile.lef $(foreach corner,SS FF TT,build/mlse_tile/mlse_tile_$(corner).lib)
 # Each corner's view is written in a session of its own, because with several
 # corners loaded every view would get the slow corner's clock to output.
 $(TILE_VIEWS) &: build/mlse_tile/abstract.hash
 	for corner in SS FF TT; do \
-	    $(call logged,build/mlse_tile/abstract_$$corner.log,VIEW_CORNER=$$corner $(call place_and_route,mlse_tile,flow/common/abstract.tcl)); \
+	    $(call logged,build/mlse_tile/abstract_$$corner.log,VIEW_CORNER=$$corner $(call place_and_route,mlse_tile,$(TILE_VIEW_SCRIPT))); \
 	done
 
 mlse_tile-abstract: $(TILE_VIEWS)
+mlse_tile-views:
+	$(MAKE) TILE_VIEWS_FROM=final mlse_tile-abstract
 build/mlse_top/floorplan.hash: $(TILE_VIEWS)
 
 # FLOORPLAN AND BIT-SLICE TARGETS
@@ -115,6 +165,7 @@ bitslice-check: build/mlse_tile/place.def
 # GROUPS
 all: tile top
 tile: mlse_tile-place mlse_tile-abstract
+tile-final: mlse_tile-gds mlse_tile-views
 top: mlse_top-place
 
 # The flow part of CI: the tile to global placement, its checks and its proof.
@@ -122,7 +173,8 @@ ci: mlse_tile-check mlse_tile-equiv
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) tile top
+	$(MAKE) tile-final
+	$(MAKE) TILE_VIEWS_FROM=final mlse_top-gds
 	signoff run signoff/mlse_tile.toml
 	signoff run signoff/mlse_top.toml
 

@@ -9,3 +9,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,ut
 005,9f33516,mlse_top,cts,57.8,0,8.4,,,3218.5,23082,68,005_top_clock.rst
 005,9f33516,mlse_top,global_route,93.8,0,7.5,0,,3444.8,24874,68,005_top_clock.rst
 005,9f33516,mlse_top,route,178.9,0,4.5,0,0,3444.8,24874,68,005_top_clock.rst
+003,8714a4e,mlse_tile,route (hold margin 5),48.1,0,-2.9,0,0,2544,17771,65,003_tile_route.rst
+003,7f7fadd,mlse_tile,cts,24.1,0,10.0,,,2583,17860,66,003_tile_route.rst
+003,7f7fadd,mlse_tile,route,37.1,0,6.9,0,0,2592,17992,66,003_tile_route.rst

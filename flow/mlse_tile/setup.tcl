@@ -1,5 +1,5 @@
 set design mlse_tile
-set thread_count 8
+set thread_count 6
 
 # SYNTHESIS
 # The top's per-tile slice shares the file prefix but is no part of the tile.
@@ -23,3 +23,15 @@ set pin_layers {M4 M5 M6}
 set place_density 0.70
 set scan_chains {clk {0 1 2 3 4 5 6 7}}
 set scan_tail_avoid {}
+
+# CLOCK TREE
+set clock_layers M4-M6              ;# clock nets that reach no register
+set clock_max_skew 25               ;# of the chip's 100 ps
+set hold_margin 10                  ;# flat timing at the top reads hold 4 to 6 ps worse
+set slvt_limit_pct 35
+
+# ROUTING
+set route_adjustments {M2-M6 0.25}  ;# the platform's own
+set route_slack_floor -10
+set route_iterations 64
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
