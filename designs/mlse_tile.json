@@ -58,7 +58,15 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=cases",
+      "+test=tapchange",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/spec.rst",
