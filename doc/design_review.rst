@@ -146,3 +146,70 @@ Second review
        of 1 is symbol +1. Both must still be confirmed with the owners of the
        combiner and the demapper (integration notes).
      - Reference model cases in every testbench run; the confirmation is open.
+
+Review of the changed plan
+--------------------------
+
+The plan changed after the second review (unturned RAMs, no tile error
+outputs, a fixed traceback schedule, the commit and snapshot crossings, the
+reset edge counts, the smaller tile). It was reviewed again from the
+requirements and the plan documents alone. Where a finding rested on a
+document that did not say what the RTL does, the document was corrected and
+the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A register-port reset during a rebuild under full traffic, then a new
+       commit within 0.5 us: if the core acknowledged only at the end of a
+       rebuild, the register side would take the old rebuild's acknowledge
+       for the new commit, and the new taps would never be built.
+     - major
+     - The core raises its acknowledge when it takes the request and holds
+       it until the rebuild is complete and the request is low, and the
+       handshake is idle only with both low. The RTL already worked this way;
+       the interface specification now says so ("Table updates").
+     - Testbench run ``reset_reg`` (reset in each register cycle of a
+       commit, and with a second commit waiting). A case under full traffic
+       with a commit within 0.5 us of the release is not yet in the
+       testbench.
+   * - 16
+     - After a long core reset, STATUS bit 1 falls up to a few cycles before
+       the first snapshot taken after the reset arrives, so a read in that
+       window sees EPOCH and the counters from before the reset, older than
+       200 ns.
+     - major
+     - Open in the RTL. The interface specification states the window (up to
+       200 ns after bit 1 falls). The planned fix holds bit 1 high until the
+       first snapshot after the reset has been copied.
+     - Not covered by a test yet.
+   * - 17
+     - EPOCH can lag STATUS bit 0 by up to 200 ns, so "EPOCH then reads 1"
+       in the bring-up notes did not always hold.
+     - minor
+     - The integration notes and the interface specification give the 200 ns
+       lag.
+     - Document change only.
+   * - 18
+     - The round trip from ready to the port grows with the distance of a
+       column from the east edge, which would make the latency depend on the
+       column.
+     - major
+     - The sequencer already grants column ``c`` no earlier than ``c``
+       cycles after its ready is seen, which equalizes every column at 17
+       cycles. The specification now says so ("Output sequencer").
+     - Testbench run ``workload``: the latency of all 32 pairs against the
+       first, per stream.
+   * - 19
+     - The floorplan notes claimed a die ratio within 2.02 to 2.10 for tile
+       cores up to 5,500 um2; it passes 2.10 at about 5,000 um2.
+     - minor
+     - Sentence corrected. The present core is 3,885 um2, ratio 2.041.
+     - Floorplan check in CI (ratio 1.9 to 2.1).

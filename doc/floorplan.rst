@@ -148,9 +148,10 @@ Channels between tiles     10.368 um in the rows, 11.61 um between them
 Gap between RAMs           23.62 um in every column
 =========================  ==============================================
 
-A tile aspect of 1.4 gives a ratio between 2.02 and 2.10 for any tile core
-from 3,870 to 5,500 um2, so the ratio stays near 2:1 as the tile grows
-toward the estimate of the plan.
+A tile aspect of 1.4 gives a ratio between 2.02 and 2.10 for a tile core
+from 3,870 to about 5,000 um2 (the present core is 3,885 um2). Above that the
+ratio passes 2.10, and a larger tile would need its aspect derived from a die
+ratio of 2.0 (about 1.52 at 5,500 um2) to keep the die near 2:1.
 
 The floorplan keeps cells out of the channels between tiles of one row by
 hard blockages, because rows there would be under 14 um long and get no tap.

@@ -14,7 +14,7 @@ We expect software to bring the block up as follows:
    running, then release them in either order.
 2. Write the 14 tap registers and write 1 to COMMIT.
 3. Poll STATUS until bit 0 (commit pending) is low and bit 2 (tables valid)
-   is high. EPOCH then reads 1.
+   is high. EPOCH reads 1 within 200 ns after that.
 4. Start the sample stream. Blocks that start before step 3 completes are
    discarded and counted in BLOCKS_DROPPED.
 

@@ -123,9 +123,15 @@ Writing 1 to COMMIT copies the 14 tap registers, as they are in that cycle,
 into a staging copy and marks a commit as waiting. Tap writes after that
 cycle change only the tap registers. When no rebuild is in flight, the
 waiting commit moves from staging into the holding copy and requests a
-rebuild from the core. The core builds both streams' tables from the holding
-copy, loads them into every tile, and acknowledges once every tile has moved
-the new set into its working table. EPOCH then counts up by one.
+rebuild from the core. The core raises its acknowledge as soon as it takes
+the request, and the register side then drops the request. The core builds
+both streams' tables from the holding copy, loads them into every tile, and
+waits until every tile has moved the new set into its working table. EPOCH
+then counts up by one, and the core drops its acknowledge once the request
+is low. The handshake is idle only while both the request and the
+acknowledge are low, so a rebuild that outlasts a register-port reset (up to
+about 0.6 us under full traffic, since a busy tile moves the set only at its
+next block) still holds off the next commit until it completes.
 
 STATUS bit 0 is high from the commit write until that acknowledge returns and
 no commit waits. Software polls it before relying on new taps.
@@ -156,8 +162,15 @@ Status
 EPOCH, the counters, and STATUS bits 1 and 2 come from the core domain.
 The counters and EPOCH are copied as one snapshot under a handshake, so a read
 never sees a torn value. A read returns a snapshot that is at most 200 ns old
-when ``reg_ack`` rises. While the core is in reset, reads return the last
-snapshot taken before the reset, and STATUS bit 1 is high.
+when ``reg_ack`` rises, and the snapshot handshake keeps running through a
+register-port reset, so this holds for the first read after one too. While
+the core is in reset, reads return the last snapshot taken before the reset,
+and STATUS bit 1 is high. STATUS bits come from synchronized levels and lag
+the core by at most 30 ns, while the snapshot may lag by up to 200 ns. So in
+the 200 ns after STATUS bit 0 falls, EPOCH may still read its old value, and
+in the 200 ns after STATUS bit 1 falls, EPOCH and the counters may still read
+the snapshot from before the core reset. Software that needs the new values
+reads until EPOCH has changed, or waits 200 ns.
 
 Resets
 ------

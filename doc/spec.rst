@@ -244,7 +244,11 @@ Table builder
 Output sequencer
    Pops the order queue, grants the stream 0 tile of the pair and then the
    stream 1 tile, each once it is ready, so that a block's beats abut the
-   previous block's where possible. The tiles' outputs are collected by a
+   previous block's where possible. The decision chain has one register per
+   column, so a tile in column ``c`` is granted no earlier than ``c`` cycles
+   after its ready is seen. Every column then has the same 17 cycles from
+   ``dec_ready`` at the sequencer to the first beat at the port, and every
+   block of a stream the same latency. The tiles' outputs are collected by a
    pipelined OR along the central channel and registered at the east edge.
 
 Register port and crossings
