@@ -12,7 +12,12 @@ reference = gatesyn ref --top $(1) --threads $(THREADS) $(addprefix --lib ,$(5))
 
 # PLACE AND ROUTE
 # $(call place_and_route,LEVEL,SCRIPT)
-place_and_route = LEVEL=$(1) laypnr -exit -no_splash -no_init -threads $(THREADS) $(2)
+THREAD_OPTION = -threads $(THREADS)
+
+# Settings of the router's own repair, which a level's route hook may read
+ROUTER_SETTINGS := tools/router_settings.tcl
+export ROUTER_SETTINGS
+place_and_route = LEVEL=$(1) laypnr -exit -no_splash -no_init $(THREAD_OPTION) $(2)
 
 # EQUIVALENCE
 # Run in the real folder that holds the job, with the inputs in in/ below it.
