@@ -7,7 +7,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci signoff clean tile tile-final top floorplan-check bitslice-check tools-check $(foreach level,mlse_tile mlse_top,$(foreach stage,synth floorplan place cts route gds check equiv early signoff,$(level)-$(stage))) mlse_tile-abstract mlse_tile-views
+.PHONY: FORCE all ci signoff clean tile tile-final top floorplan-check bitslice-check tools-check $(foreach level,mlse_tile mlse_top,$(foreach stage,synth floorplan place cts route gds check equiv early signoff,$(level)-$(stage))) mlse_tile-abstract mlse_tile-views mlse_top-power-sources mlse_top-power-check
 
 LEVELS := mlse_tile mlse_top
 .DEFAULT_GOAL := all
@@ -16,11 +16,12 @@ COMMON := flow/common/platform.tcl flow/common/session.tcl
 level_list = $(shell tclsh flow/common/files.tcl $(1) $(2))
 
 # A stage's hash file is rewritten only when the hash of its inputs and its
-# command changes, so a stage reruns on new content and not on new dates.
+# command changes, so a stage reruns on new content and not on new dates. The
+# thread count is left out, so that a run on fewer cores redoes nothing.
 # $(call input_hash,COMMAND)
 define input_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(subst $(THREAD_OPTION),,$(1))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -30,7 +31,8 @@ logged = $(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
 # STAGES OF EACH LEVEL
 define level_rules
 $(1)_RTL := $$(call level_list,$(1),rtl_files)
-$(1)_SCRIPTS := $$(wildcard flow/$(1)/*.tcl)
+# The clock and route hooks count only from their own stages on.
+$(1)_SCRIPTS := $$(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl,$$(wildcard flow/$(1)/*.tcl))
 
 build/$(1)/synth.hash: $$($(1)_RTL) tools/synth.tcl $(COMMON) flow/$(1)/setup.tcl constraints/$(1).sdc FORCE
 	$$(call input_hash,$$(call synthesize,$(1),build/$(1)))
@@ -53,14 +55,14 @@ build/$(1)/place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/place
 	$$(call logged,build/$(1)/place.log,$$(call place_and_route,$(1),flow/common/place.tcl))
 	grep -h -A3 "^worst slack max" build/$(1)/place.log
 
-build/$(1)/cts.hash: build/$(1)/place.odb $(COMMON) flow/common/cts.tcl $$($(1)_SCRIPTS) constraints/$(1).sdc FORCE
+build/$(1)/cts.hash: build/$(1)/place.odb $(COMMON) flow/common/cts.tcl $$($(1)_SCRIPTS) $$(wildcard flow/$(1)/clock.tcl) constraints/$(1).sdc FORCE
 	$$(call input_hash,$$(call place_and_route,$(1),flow/common/cts.tcl))
 
 build/$(1)/cts.odb build/$(1)/cts.def &: build/$(1)/cts.hash
 	$$(call logged,build/$(1)/cts.log,$$(call place_and_route,$(1),flow/common/cts.tcl))
 	grep -h "^vt mix" build/$(1)/cts.log
 
-build/$(1)/route.hash: build/$(1)/cts.odb $(COMMON) flow/common/route.tcl $$($(1)_SCRIPTS) constraints/$(1).sdc FORCE
+build/$(1)/route.hash: build/$(1)/cts.odb $(COMMON) flow/common/route.tcl $$($(1)_SCRIPTS) $$(wildcard flow/$(1)/route.tcl) constraints/$(1).sdc FORCE
 	$$(call input_hash,$$(call place_and_route,$(1),flow/common/route.tcl))
 
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.hash
@@ -139,6 +141,8 @@ TILE_VIEW_SCRIPT := flow/common/abstract.tcl
 TILE_VIEW_INPUTS := build/mlse_tile/place.odb
 endif
 
+build/mlse_top/route.hash: $(ROUTER_SETTINGS)
+
 build/mlse_tile/abstract.hash: $(TILE_VIEW_INPUTS) $(COMMON) $(TILE_VIEW_SCRIPT) constraints/mlse_tile.sdc FORCE
 	$(call input_hash,$(call place_and_route,mlse_tile,$(TILE_VIEW_SCRIPT)))
 
@@ -154,6 +158,21 @@ mlse_tile-abstract: $(TILE_VIEWS)
 mlse_tile-views:
 	$(MAKE) TILE_VIEWS_FROM=final mlse_tile-abstract
 build/mlse_top/floorplan.hash: $(TILE_VIEWS)
+
+# POWER SOURCES OF THE TOP
+# The grid script writes the bump feed points. They are kept at the end of the
+# top's sign-off configuration, below the marker line, because CI reads that
+# file before any top layout exists. The check fails when the two differ.
+TOP_SOURCES := build/mlse_top/power_sources.toml
+TOP_SIGNOFF := signoff/mlse_top.toml
+mlse_top-power-sources: build/mlse_top/floorplan.odb
+	{ sed -n '1,/^# POWER SOURCES/p' $(TOP_SIGNOFF); cat $(TOP_SOURCES); } > $(TOP_SIGNOFF).new
+	mv $(TOP_SIGNOFF).new $(TOP_SIGNOFF)
+
+mlse_top-power-check: build/mlse_top/floorplan.odb
+	grep -q '^# POWER SOURCES' $(TOP_SIGNOFF)
+	sed '1,/^# POWER SOURCES/d' $(TOP_SIGNOFF) | diff -q - $(TOP_SOURCES) \
+	    || { echo "$(TOP_SIGNOFF) has other power sources than $(TOP_SOURCES): run make mlse_top-power-sources"; exit 1; }
 
 # FLOORPLAN AND BIT-SLICE TARGETS
 floorplan-check: build/mlse_tile/floorplan.def build/mlse_tile/place.def build/mlse_top/floorplan.def $(TILE_VIEWS)
@@ -174,7 +193,7 @@ ci: mlse_tile-check mlse_tile-equiv
 signoff:
 	$(MAKE) clean
 	$(MAKE) tile-final
-	$(MAKE) TILE_VIEWS_FROM=final mlse_top-gds
+	$(MAKE) TILE_VIEWS_FROM=final mlse_top-gds mlse_top-power-check
 	signoff run signoff/mlse_tile.toml
 	signoff run signoff/mlse_top.toml
 

@@ -12,3 +12,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,ut
 003,8714a4e,mlse_tile,route (hold margin 5),48.1,0,-2.9,0,0,2544,17771,65,003_tile_route.rst
 003,7f7fadd,mlse_tile,cts,24.1,0,10.0,,,2583,17860,66,003_tile_route.rst
 003,7f7fadd,mlse_tile,route,37.1,0,6.9,0,0,2592,17992,66,003_tile_route.rst
+006,b49acca,mlse_tile,route,40.4,0,-1.9,0,0,2553.6,17951,65.9,006_first_signoff.rst
+006,b49acca,mlse_top,place,282.4,0,3.7,,,,19860,68,006_first_signoff.rst
+006,b49acca,mlse_top,cts,198.1,0,7.6,,,,22843,68,006_first_signoff.rst
+006,b49acca,mlse_top,global_route (first),-77.3,-139.0,10.2,0,,,23987,68,006_first_signoff.rst
+006,b49acca,mlse_top,global_route,2.5,0,10.2,0,,,23987,68,006_first_signoff.rst
+006,b49acca,mlse_top,route,138.2,0,4.2,0,0,,23987,68,006_first_signoff.rst

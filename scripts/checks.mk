@@ -34,7 +34,7 @@ TARGETS_OPTIONS_mlse_top = --def $(TARGETS_TOP_DEF) --ir $(IR_TOP_REPORT) $(IR_T
 need = missing=""; for file in $(1); do test -r "$$file" || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "$@: FAIL, missing$$missing"; exit 1; fi
 
-.PHONY: checks $(foreach check,scan xprop targets,$(addprefix check-$(check)-,$(CHECK_LEVELS))) check-flat-timing
+.PHONY: checks $(foreach check,scan xprop targets,$(addprefix check-$(check)-,$(CHECK_LEVELS))) check-flat-timing check-clock
 
 # SCAN SHIFT THROUGH EVERY CHAIN
 $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%:
@@ -69,4 +69,13 @@ $(addprefix check-targets-,$(CHECK_LEVELS)): check-targets-%:
 	@$(call need,$(TARGETS_FILES_$*))
 	python3 scripts/check_targets.py --level $* $(TARGETS_OPTIONS_$*)
 
-checks: $(foreach check,scan xprop targets,$(addprefix check-$(check)-,$(CHECK_LEVELS))) check-flat-timing
+# CLOCK TREE OF THE TOP WITH EVERY TILE
+CLOCK_DB ?= build/mlse_top/final.odb
+check-clock:
+	@$(call need,$(CLOCK_DB) build/mlse_tile/mlse_tile_SS.lib)
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_DB=$(CLOCK_DB) $(call place_and_route,mlse_top,scripts/clock_report.tcl) > $(CHECKS_DIR)/clock.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/clock.log; echo "$@: FAIL, see $(CHECKS_DIR)/clock.log"; exit 1; }
+	grep "^top flops\|^flops of\|^insertion\|^PASS" $(CHECKS_DIR)/clock.log
+
+checks: $(foreach check,scan xprop targets,$(addprefix check-$(check)-,$(CHECK_LEVELS))) check-flat-timing check-clock

@@ -24,6 +24,42 @@ proc output_net {block inst} {
     return $net
 }
 
+# Removes a net that neither drives a port nor has a load, with the buffers,
+# inverters and tie cells behind it that fed nothing else. Synthesis drives a
+# constant scan_out through a tie cell and a buffer, and both stay behind when
+# the port moves to its chain's tail.
+proc remove_dead_cone {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst $drivers {
+        if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+            return
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+    }
+    foreach inst $drivers {
+        puts "scan stitch: removed [[$inst getMaster] getName] [$inst getName] on [$net getName]"
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_dead_cone $input
+    }
+}
+
 # CHAINS
 # Each clock's scan flops are ordered along the rows, in alternate directions
 # row by row, and cut into equal chains, so that every chain holds a band of
@@ -80,15 +116,7 @@ foreach {clock chains} $scan_chains {
             $port disconnect
             $port connect $net
             if {$old ne "NULL"} {
-                foreach iterm [$old getITerms] {
-                    set inst [$iterm getInst]
-                    if {[$iterm isOutputSignal] && [[$inst getMaster] getName] in {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}} {
-                        odb::dbInst_destroy $inst
-                    }
-                }
-                if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-                    odb::dbNet_destroy $old
-                }
+                remove_dead_cone $old
             }
         }
         puts "scan stitch: chain $chain on $clock holds [llength $members] flops"

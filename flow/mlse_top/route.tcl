@@ -4,3 +4,9 @@
 # clock nets that reach no register keep to the layers that the tree was
 # balanced on.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+
+# REPAIR SETTINGS
+# The tool layer may give settings of the router's own repair.
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+    source $::env(ROUTER_SETTINGS)
+}

@@ -29,3 +29,10 @@ set scan_tail_avoid {*.meta*}
 # CLOCK TREE AND ROUTING
 set clock_layers M5-M7              ;# clock nets that reach no register
 set hold_margin 5.0                 ;# ps, at the clock tree and at global route
+set slvt_limit_pct 35
+
+# ROUTING
+set route_adjustments {M2-M7 0.25}
+set route_slack_floor -10
+set route_iterations 64
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
