@@ -266,6 +266,7 @@ def write_cell_models(folder, flow_home, modules):
                 text = handle.read()
             text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", text)
             text = re.sub(r"\baltos_", f"altos_{suffix.lower()}_", text)
+            text = re.sub(r"\b_udp_def_altos_", f"_udp_def_altos_{suffix.lower()}_", text)
             target = os.path.join(folder, name.replace("RVT", {"L": "LVT", "SL": "SLVT"}[suffix]))
             with open(target, "w") as handle:
                 handle.write(text)
