@@ -174,7 +174,8 @@ views, reads +257.6 ps setup at SS and +5.0 ps hold at FF.
   the RAMs in the southeast corner are about 45 um from the nearest VSS bump
   in both directions, where the VDD bumps at (25, 25) um and (525, 25) um
   stand beside them.
-We stopped the run at 05:08, after 20 minutes, so it gave no verdict and
+
+We stopped the run after 20 minutes, so it gave no verdict and
 wrote no report. Routing was then on its tiles, and DRC had done 20 of its
 314 windows at that rate, which would have taken another hour. LVS had
 passed, with the tile traced to its pins. Not judged: routing, drc, levels,
@@ -223,3 +224,8 @@ Open
   still has no row for either level (record).
 - The tile was not rebuilt after its sign-off, so the figures above belong
   to one tile GDS at both levels.
+
+After this run the scan check renames the latch primitive guards for the
+LVT and SLVT models too, and both scan checks pass on the final netlists
+(tile 8 chains of 344 to 345 flops, top 9 chains of 770 to 6009 flops, no
+wrong bit).
