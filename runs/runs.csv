@@ -18,3 +18,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,ut
 006,b49acca,mlse_top,global_route (first),-77.3,-139.0,10.2,0,,,23987,68,006_first_signoff.rst
 006,b49acca,mlse_top,global_route,2.5,0,10.2,0,,,23987,68,006_first_signoff.rst
 006,b49acca,mlse_top,route,138.2,0,4.2,0,0,,23987,68,006_first_signoff.rst
+007,0435996,mlse_tile,signoff,46.2,0,11.2,0,0,2616.1,18736,67.5,007_tile_hold.rst
