@@ -38,3 +38,8 @@ SLVT share                 2.2%            2.0%
 The margin cost 785 cells, mostly hold buffers. The top of run 006 was built
 on the tile of run 006, so the top must be rebuilt on this tile before its
 levels check can pass.
+
+A second whole run on the same build, after the stale rows were removed
+(commit b2d4f1c), ended::
+
+   SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
