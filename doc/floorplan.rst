@@ -260,9 +260,9 @@ M5                0.12 um, a pair every 5.4 um,     M2 to M5 on rails, M4 to
 M6                0.288 um, a pair every 5.4 um     M5 to M6
 M7                0.544 um, a pair every 10.8 um,   M6 to M7, cut pitch 0.078,
                   over everything                   also onto the tiles' M6
-M8 (east-west)    1.6 um, three straps per rail     M7 to M8
-                  under each bump row
-M9 (north-south)  1.6 um, three straps per rail     M8 to M9, cut pitch 0.114
+M8 (east-west)    1.6 um, a strap of each rail      M7 to M8
+                  every 12.5 um
+M9 (north-south)  1.6 um, four straps per rail      M8 to M9, cut pitch 0.114
                   under each bump column, pins
 ================  ================================  ===========================
 
@@ -273,13 +273,21 @@ that the stock via arrays break. M8 and M9 get the extraction rules'
 resistance (8.4e-3 and 8.9e-3), without which the drop analysis stops.
 
 Supply comes from bumps under 16 um pads. Each rail has a bump every 50 um in
-x and y, VDD from (25, 25) um and VSS offset by 25 um in both. The straps of
-M8 and M9 stand 5 um apart under the pads, 5 um either side of the bump
-centre, so three straps of each rail cross every pad of that rail. The grid
-script writes ``build/mlse_top/power_sources.toml`` with three source points
-on each M9 strap under each pad (495 on VDD and 450 on VSS in the placement
-run), for the sign-off configuration's ``[power]`` table. The top's share of
-the static drop is 2%.
+x and y, and the other rail's bumps are offset by 25 um in both. The array is
+centred on the die, with a VDD and a VSS bump 12.5 um either side of the
+centre, so VDD starts at (15.5, 24.3) um and VSS at (40.5, 49.3) um, and both
+rails come within 41 um of every edge. The first grid anchored VDD at
+(25, 25) um, which left the east edge 56 um from the last VSS column.
+
+Four M9 straps of each rail stand 4 um apart under its pads, at 2 and 6 um
+either side of the bump centre. M8 is a uniform mesh, because the RAM bands
+along the north and south edges lie up to 45 um from the nearer bump row of
+one rail, and on the M7 straps alone that distance carried most of the drop
+(13 to 18 mV on VSS along the south band in run 006). With a strap of each rail
+every 12.5 um on M8, no M7 strap runs more than 6.25 um to its rail's mesh.
+The grid script writes ``build/mlse_top/power_sources.toml`` with three source
+points on each M9 strap under each pad (660 on each rail), for the sign-off
+configuration's ``[power]`` table. The top's share of the static drop is 2%.
 
 pdngen reports 232 vias between M4 and M5 that it leaves out where an M5
 strap only grazes the end of a RAM supply stripe. Every stripe keeps its
@@ -337,8 +345,8 @@ placed tile, the placed top (or its floorplan) and the flow's settings to:
 * no cell in a keep-out or on a tile, top pins on their edges, clock and reset
   at the south end of the west edge,
 * scan chains from ``scan_in[c]`` to ``scan_out[c]`` through every scan flop
-  of the tile, and at the top through tiles 0 to 15 in order for chains 0 to
-  7.
+  of the tile, and at the top through tiles 0 to 15 in order, then the top's
+  own flops, for chains 0 to 7.
 
 ==================================================  ========  ==============
 Input                                               Result    Reported

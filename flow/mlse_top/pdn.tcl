@@ -10,10 +10,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# BUMP ARRAY
+# A rail's bumps stand 50 um apart in both directions and the other rail's are
+# offset by 25 um. The array is centred on the die, with a VDD and a VSS bump
+# 12.5 um either side of the centre, so that both rails reach every edge alike.
+# With the array anchored at the die's corner instead, the east edge had no
+# VSS bump within 56 um.
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set bump_pitch 50.0
+set bump_offset 25.0
+set pad_half 8.0
+set bump_first {}
+foreach size [list $die_width $die_height] {
+    set start [expr {$size / 2.0 - $bump_offset / 2.0 - $pad_half}]
+    lappend bump_first [expr {fmod($start, $bump_pitch) + $pad_half}]
+}
+lassign $bump_first bump_first_x bump_first_y
+
 # CORE GRID
-# M8 and M9 run under the bumps. A rail's bumps stand 50 um apart in both
-# directions and the other rail's are offset by 25 um, so each rail gets a
-# group of three straps every 50 um, all under its 16 um pads.
+# M9 runs only under the pads, four straps under each. M8 is a mesh of its own
+# with a strap of each rail every 12.5 um, so that the M7 straps reach it
+# within 6.25 um. The RAM bands along the north and south edges lie up to 45 um
+# from the nearer rows of one rail's bumps, and on M7 alone that distance held
+# most of the drop.
 define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
@@ -21,17 +41,17 @@ add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -o
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 set core [$block getCoreArea]
-set core_origin [dict create M8 [expr {[$core yMin] / double($dbu)}] M9 [expr {[$core xMin] / double($dbu)}]]
-set bump_first 25.0                 ;# first VDD bump from the die origin, in x and y
-set bump_pitch 50.0                 ;# between bumps of one rail
-set bump_offset 25.0                ;# from a VDD bump to the nearest VSS bump, in x and y
-set pad_straps {-5.0 0.0 5.0}       ;# strap centres from the bump centre
-foreach layer {M8 M9} {
-    foreach shift $pad_straps {
-        set offset [expr {$bump_first + $shift - [dict get $core_origin $layer]}]
-        add_pdn_stripe -grid top_grid -layer $layer -width 1.6 -spacing [expr {$bump_offset - 1.6}] \
-            -pitch $bump_pitch -offset $offset -starts_with POWER
-    }
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set strap_width 1.6
+set mesh_pitch 12.5
+add_pdn_stripe -grid top_grid -layer M8 -width $strap_width -spacing [expr {$mesh_pitch / 2.0 - $strap_width}] \
+    -pitch $mesh_pitch -offset [expr {fmod($bump_first_y - $core_y, $mesh_pitch)}] -starts_with POWER
+# At 1.2 um apart the grid generator dropped every second strap, so they
+# stand 2.4 um apart.
+foreach shift {-6.0 -2.0 2.0 6.0} {
+    add_pdn_stripe -grid top_grid -layer M9 -width $strap_width -spacing [expr {$bump_offset - $strap_width}] \
+        -pitch $bump_pitch -offset [expr {$bump_first_x + $shift - $core_x}] -starts_with POWER
 }
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
@@ -58,12 +78,10 @@ pdngen
 # BUMP SOURCES
 # Sign-off feeds each rail at source points on its M9 straps under the 16 um
 # pads, three points along every strap that a pad covers.
-set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set pad_half 8.0
 set file [open $build_dir/power_sources.toml w]
 puts $file "\[power\]"
-foreach net {VDD VSS} first [list $bump_first [expr {$bump_first + $bump_offset}]] {
+foreach net {VDD VSS} first_x [list $bump_first_x [expr {$bump_first_x + $bump_offset}]] \
+        first_y [list $bump_first_y [expr {$bump_first_y + $bump_offset}]] {
     set straps {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
@@ -73,8 +91,8 @@ foreach net {VDD VSS} first [list $bump_first [expr {$bump_first + $bump_offset}
         }
     }
     set points {}
-    for {set x $first} {$x + $pad_half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-        for {set y $first} {$y + $pad_half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+    for {set x $first_x} {$x + $pad_half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+        for {set y $first_y} {$y + $pad_half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
             foreach strap [lsort -real -unique $straps] {
                 if {abs($strap - $x) < $pad_half} {
                     foreach step {-6.0 0.0 6.0} {
