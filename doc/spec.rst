@@ -327,4 +327,9 @@ pipeline) and ``SCAN_CHAINS`` (8, per tile).
 
 In the RTL the scan ports are declared and ``scan_out`` is tied to 0; the
 chains are stitched after placement. At the top, chain ``c`` runs from
-``scan_in[c]`` through chain ``c`` of tiles 0 to 15 in turn to ``scan_out[c]``.
+``scan_in[c]`` through chain ``c`` of tiles 0 to 15 in turn, then through the
+top's own flops of chain ``c`` to ``scan_out[c]``. Because the top's flops
+follow the tiles, every tile input keeps the driver that the RTL gives it, and
+a chain passes only from a tile's clock, which is later, into top flops on
+earlier branches. No lockup latch is needed. Chain 8 holds the register
+port's flops on ``reg_clk``.

@@ -24,6 +24,28 @@ proc output_net {block inst} {
     return $net
 }
 
+# Tells whether a net is driven from a block's output, through buffers only.
+proc driven_by_block {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            return 1
+        }
+        if {[regexp {^BUF} [$master getName]]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    return [driven_by_block [$input getNet]]
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # Removes a net that neither drives a port nor has a load, with the buffers,
 # inverters and tie cells behind it that fed nothing else. Synthesis drives a
 # constant scan_out through a tie cell and a buffer, and both stay behind when
@@ -94,30 +116,27 @@ foreach {clock chains} $scan_chains {
             }
         }
 
-        # The loads of scan_in move to the chain's tail. Where it had none,
-        # the tail drives scan_out in place of the constant of the netlist.
-        set head [scan_net $block "scan_in\[$chain\]"]
-        set moved [lmap iterm [$head getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set iterm
-        }]
-        set net $head
+        # Where the netlist drives scan_out from a block's chain, the level's
+        # own flops follow that block, so every block input keeps the driver
+        # that the RTL gives it. The chains then cross only from a block's
+        # late clock branch into the level's earlier flops, which needs no
+        # lockup latch. Elsewhere the chain starts at scan_in, and the tail
+        # drives scan_out in place of the netlist's constant.
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set old [$port getNet]
+        if {$old ne "NULL" && [driven_by_block $old]} {
+            set net $old
+        } else {
+            set net [scan_net $block "scan_in\[$chain\]"]
+        }
         foreach inst $members {
             [$inst findITerm SI] connect $net
             set net [output_net $block $inst]
         }
-        foreach iterm $moved {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        if {![llength $moved]} {
-            set port [$block findBTerm "scan_out\[$chain\]"]
-            set old [$port getNet]
-            $port disconnect
-            $port connect $net
-            if {$old ne "NULL"} {
-                remove_dead_cone $old
-            }
+        $port disconnect
+        $port connect $net
+        if {$old ne "NULL" && ![driven_by_block $old]} {
+            remove_dead_cone $old
         }
         puts "scan stitch: chain $chain on $clock holds [llength $members] flops"
     }
