@@ -130,9 +130,12 @@ mlse_top_EMPTY_GDS := fakeram.*
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # TILE VIEWS FOR THE TOP
-# The views come from the placed tile, which CI reaches, unless
-# TILE_VIEWS_FROM=final asks for the routed tile with its extracted parasitics.
-TILE_VIEWS_FROM ?= place
+# The views come from the routed tile with its extracted parasitics once the
+# tile has been routed, and from the placed tile before that, which is as far
+# as CI takes it. TILE_VIEWS_FROM=place or final chooses. A fixed default of
+# place let any top target rewrite the routed tile's views from the placed
+# tile, whose clock pin shows every tile flop (700 fF in place of 7 fF).
+TILE_VIEWS_FROM ?= $(if $(wildcard build/mlse_tile/final.odb),final,place)
 ifeq ($(TILE_VIEWS_FROM),final)
 TILE_VIEW_SCRIPT := flow/common/final.tcl
 TILE_VIEW_INPUTS := build/mlse_tile/final.odb build/mlse_tile/final.spef
@@ -157,7 +160,9 @@ $(TILE_VIEWS) &: build/mlse_tile/abstract.hash
 mlse_tile-abstract: $(TILE_VIEWS)
 mlse_tile-views:
 	$(MAKE) TILE_VIEWS_FROM=final mlse_tile-abstract
-build/mlse_top/floorplan.hash: $(TILE_VIEWS)
+# Every stage of the top reads the tile's views, and its timing moves with
+# their Liberty even where the layout of the stage before is unchanged.
+build/mlse_top/floorplan.hash build/mlse_top/place.hash build/mlse_top/cts.hash build/mlse_top/route.hash: $(TILE_VIEWS)
 
 # POWER SOURCES OF THE TOP
 # The grid script writes the bump feed points. They are kept at the end of the
