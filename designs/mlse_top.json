@@ -77,7 +77,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/spec.rst",

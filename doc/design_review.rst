@@ -186,10 +186,16 @@ the row says so.
        window sees EPOCH and the counters from before the reset, older than
        200 ns.
      - major
-     - Open in the RTL. The interface specification states the window (up to
-       200 ns after bit 1 falls). The planned fix holds bit 1 high until the
-       first snapshot after the reset has been copied.
-     - Not covered by a test yet.
+     - No RTL change. Simulation over 30 release phases showed the window to
+       be 10 to 11 ns (bit 1 falls 18 to 19 ns after ``rst_n`` rises, the
+       fresh snapshot is copied 29 to 30 ns after it), shorter than the 30 ns
+       between two reads, so no read that follows a read with bit 1 low sees
+       the old snapshot. The interface specification states that rule
+       ("Status") and no longer allows 200 ns of old values.
+     - Testbench run ``status_reset``, which checks the rule after 30 core
+       resets. It cannot fail on a window shorter than two reads; the planted
+       fault ``tests/faults/status_bit1.patch`` (bit 1 held low) shows that
+       it fails when bit 1 is wrong.
    * - 17
      - EPOCH can lag STATUS bit 0 by up to 200 ns, so "EPOCH then reads 1"
        in the bring-up notes did not always hold.

@@ -165,12 +165,15 @@ never sees a torn value. A read returns a snapshot that is at most 200 ns old
 when ``reg_ack`` rises, and the snapshot handshake keeps running through a
 register-port reset, so this holds for the first read after one too. While
 the core is in reset, reads return the last snapshot taken before the reset,
-and STATUS bit 1 is high. STATUS bits come from synchronized levels and lag
+and STATUS bit 1 is high. Bit 1 falls within 30 ns after ``rst_n`` rises, and
+the first snapshot taken after the reset is copied one or two ``reg_clk``
+cycles later, before a following read can be taken. So once a read has
+returned bit 1 low, later reads of EPOCH and the counters never return values
+from before the core reset. STATUS bits come from synchronized levels and lag
 the core by at most 30 ns, while the snapshot may lag by up to 200 ns. So in
-the 200 ns after STATUS bit 0 falls, EPOCH may still read its old value, and
-in the 200 ns after STATUS bit 1 falls, EPOCH and the counters may still read
-the snapshot from before the core reset. Software that needs the new values
-reads until EPOCH has changed, or waits 200 ns.
+the 200 ns after STATUS bit 0 falls, EPOCH may still read its old value.
+Software that needs the new EPOCH reads until it has changed, or waits
+200 ns.
 
 Resets
 ------

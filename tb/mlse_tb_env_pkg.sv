@@ -1557,6 +1557,234 @@ package mlse_tb_env_pkg;
       drain("reset_both");
     endtask
 
+    // STATUS AFTER A CORE RESET
+    // Reads that follow each other directly are taken every third reg_clk edge. The releases step
+    // through that read period, 0.88 clk periods apart at the default period.
+    localparam int STATUS_ROUNDS = 30;
+    localparam int SNAPSHOT_WORDS = 4;
+    localparam realtime READ_PERIOD = 3 * REG_PERIOD;
+    localparam realtime LEVEL_LAG = 30ns;
+    localparam realtime EDGE_MARGIN = 60ps;
+
+    realtime status_fall_time;     // -1 until rst_n falls in the current round
+    realtime status_release_time;  // -1 until rst_n rises again
+    realtime status_first_take;    // edge that took the first read of the round
+    realtime rise_low;             // bit 1 rose after the last read of it low and by the first read high
+    realtime rise_high;
+    realtime fall_low;             // bit 1 fell after the last read of it high and by the first read low
+    realtime fall_high;
+
+    function string snapshot_name(int which);
+      case (which)
+        0: return "EPOCH";
+        1: return "BLOCKS_SHORT";
+        2: return "BEATS_STRAY";
+        default: return "BLOCKS_DROPPED";
+      endcase
+    endfunction
+
+    function bit core_held(realtime moment);
+      return status_fall_time >= 0 && moment > status_fall_time
+             && (status_release_time < 0 || moment < status_release_time);
+    endfunction
+
+    // Moves a reset edge off both clocks' edges, later for a positive step and earlier for a negative one
+    function realtime clear_of_edges(realtime moment, realtime step);
+      realtime half_clk = clk_period / 2.0;
+      realtime half_reg = REG_PERIOD / 2.0;
+      repeat (8) begin
+        realtime from_clk = moment - half_clk * $floor(moment / half_clk);
+        realtime from_reg = (moment - reg_last_edge)
+                            - half_reg * $floor((moment - reg_last_edge) / half_reg);
+        if (from_clk >= EDGE_MARGIN && from_clk <= half_clk - EDGE_MARGIN
+            && from_reg >= EDGE_MARGIN && from_reg <= half_reg - EDGE_MARGIN)
+          break;
+        moment += step;
+      end
+      return moment;
+    endfunction
+
+    // Called at a falling clk edge
+    task send_beats(int count, bit start);
+      for (int n = 0; n < count; n++) begin
+        drive_beat(start && n == 0, random_beat());
+        @(negedge vif.clk);
+      end
+      drive_idle();
+    endtask
+
+    task status_reset_pulse(realtime length, realtime offset);
+      realtime release_time;
+      realtime fall;
+      while (status_first_take < 0)
+        @(posedge vif.reg_clk);
+      release_time = status_first_take + offset;
+      while (release_time - length < $realtime + 20ns)
+        release_time += READ_PERIOD;
+      release_time = clear_of_edges(release_time, 2 * EDGE_MARGIN);
+      fall = clear_of_edges(release_time - length, -2 * EDGE_MARGIN);
+      #(fall - $realtime);
+      status_fall_time = $realtime;
+      core_reset_now();
+      #(release_time - $realtime);
+      vif.rst_n = 1'b1;
+      status_release_time = $realtime;
+      if (latest_commit != null)
+        tables_state = TABLES_UNKNOWN;
+    endtask
+
+    task status_poll(int round, bit restore, logic [15:0] previous[SNAPSHOT_WORDS]);
+      logic [15:0] status;
+      logic [15:0] data;
+      realtime take;
+      realtime low_seen;
+      realtime last_low = -1;
+      realtime last_high = -1;
+      bit risen = 1'b0;
+
+      // STATUS back to back through the reset
+      forever begin
+        read_status(status);
+        take = reg_ack_time - REG_PERIOD;
+        if (status_first_take < 0)
+          status_first_take = take;
+        if (status[1] === 1'b1) begin
+          if (!risen && status_fall_time >= 0) begin
+            risen = 1'b1;
+            rise_high = (take - status_fall_time < rise_high) ? take - status_fall_time : rise_high;
+            rise_low = (last_low - status_fall_time > rise_low) ? last_low - status_fall_time : rise_low;
+          end
+          last_high = take;
+        end else
+          last_low = take;
+        if (core_held(take) && core_held(reg_ack_time) && take > status_fall_time + LEVEL_LAG
+            && status[1] !== 1'b1)
+          fail($sformatf("core reset %0d: STATUS %h %0.1f ns into the reset, bit 1 should be high",
+                         round, status, (take - status_fall_time) / 1ns));
+        if (status_release_time >= 0 && reg_ack_time > status_release_time) begin
+          if (status[1] === 1'b0)
+            break;
+          if (take > status_release_time + SNAPSHOT_AGE + 16 * clk_period) begin
+            fail($sformatf("core reset %0d: STATUS %h %0.1f ns after the release, bit 1 should be low",
+                           round, status, (take - status_release_time) / 1ns));
+            return;
+          end
+        end
+      end
+      low_seen = reg_ack_time;
+      fall_high = (take - status_release_time < fall_high) ? take - status_release_time : fall_high;
+      fall_low = (last_high - status_release_time > fall_low) ? last_high - status_release_time : fall_low;
+
+      // EPOCH and the counters at once, starting with a different one each round
+      for (int n = 0; n < SNAPSHOT_WORDS; n++) begin
+        int which = (round + n) % SNAPSHOT_WORDS;
+        bit allowed;
+        reg_read(ADDR_EPOCH + 8'(which), data);
+        if (which == 0)
+          allowed = restore ? (data <= 16'd2) : (data == 16'd0);
+        else
+          allowed = (data == 16'd0);
+        if (!allowed)
+          fail($sformatf("core reset %0d: %s reads %0d %0.0f ns after STATUS showed bit 1 low, %0d before the reset",
+                         round, snapshot_name(which), data, (reg_ack_time - low_seen) / 1ns,
+                         previous[which]));
+      end
+      read_status(status);
+      if (status[1] !== 1'b0)
+        fail($sformatf("core reset %0d: STATUS %h after bit 1 read low", round, status));
+    endtask
+
+    task test_status_reset();
+      mlse_tap_set set = main_taps_only(random_set("status"), "status main taps");
+      logic [15:0] previous[SNAPSHOT_WORDS];
+      realtime took;
+      realtime settled;
+      bit restored = 1'b0;         // the last core reset kept a commit to restore
+
+      rise_low = 0;
+      rise_high = 1s;
+      fall_low = 0;
+      fall_high = 1s;
+
+      // Both resets end with no commit, so the first blocks are dropped
+      wait_ns(RESET_LENGTH);
+      @(negedge vif.reg_clk);
+      vif.reg_rst_n = 1'b1;
+      @(negedge vif.clk);
+      vif.rst_n = 1'b1;
+      monitor_on = 1'b1;
+      wait_ns(50ns);
+
+      for (int round = 0; round < STATUS_ROUNDS; round++) begin
+        bit restore = (round % 3 == 2);
+        realtime length = (round % 10 == 5) ? 1us : RESET_LENGTH;
+        realtime offset = READ_PERIOD * round / STATUS_ROUNDS;
+        int rebuilds = restore ? 3 : 1;
+        int epoch;
+
+        // Dropped blocks while the tables are invalid, else the restore
+        if (restored)
+          wait_rebuild($sformatf("restore after core reset %0d", round - 1), took);
+        else begin
+          @(negedge vif.clk);
+          send_beats(10, 1'b1);
+          send_beats(BLOCK_BEATS, 1'b1);
+          write_main_taps(set);
+        end
+
+        // Rebuilds, stray beats and short blocks. The last block stays open into the reset. A restore
+        // may count two rebuilds, so EPOCH must pass 2 before a reset that restores.
+        for (int n = 0; n < rebuilds; n++) begin
+          commit(set);
+          wait_rebuild($sformatf("commit %0d before core reset %0d", n, round), took);
+        end
+        @(negedge vif.clk);
+        send_beats(1 + round % 3, 1'b0);
+        for (int n = 0; n < 3; n++)
+          send_beats(5, 1'b1);
+        settled = $realtime;
+
+        // A register-port reset forgets the commit, so the tables stay invalid after the core reset
+        if (!restore) begin
+          reg_reset_fall();
+          wait_ns(RESET_LENGTH);
+          @(negedge vif.reg_clk);
+          vif.reg_rst_n = 1'b1;
+        end
+
+        // Values before the reset, unchanged for longer than a snapshot's age
+        wait_ns(settled + SNAPSHOT_AGE + 20ns - $realtime);
+        reg_read(ADDR_EPOCH, previous[0]);
+        epoch = int'(previous[0]);
+        if (restored ? (epoch < rebuilds + 1 || epoch > rebuilds + 2) : (epoch != rebuilds))
+          fail($sformatf("EPOCH %0d before core reset %0d, expected %0d%s", epoch, round,
+                         restored ? rebuilds + 1 : rebuilds, restored ? " or one more" : ""));
+        check_counters($sformatf("before core reset %0d", round));
+        for (int which = 1; which < SNAPSHOT_WORDS; which++)
+          previous[which] = 16'(counter_value[which - 1]);
+        if (counter_value[SHORT] == 0 || counter_value[STRAY] == 0
+            || (!restored && counter_value[DROPPED] == 0))
+          fail($sformatf("bench: a counter is 0 before core reset %0d", round));
+
+        // The reset, with STATUS read back to back throughout
+        status_fall_time = -1;
+        status_release_time = -1;
+        status_first_take = -1;
+        fork
+          status_poll(round, restore, previous);
+          status_reset_pulse(length, offset);
+        join
+        restored = restore;
+      end
+      if (restored)
+        wait_rebuild("last restore", took);
+      note($sformatf("%0d core resets: bit 1 rose %0.1f to %0.1f ns after rst_n fell and fell %0.1f to %0.1f ns after it rose",
+                     STATUS_ROUNDS, (rise_low < rise_high ? rise_low : rise_high) / 1ns,
+                     (rise_low < rise_high ? rise_high : rise_low) / 1ns,
+                     (fall_low < fall_high ? fall_low : fall_high) / 1ns,
+                     (fall_low < fall_high ? fall_high : fall_low) / 1ns));
+    endtask
+
     function new(virtual mlse_tb_if bench_if, realtime period);
       vif = bench_if;
       clk_period = period;
@@ -1607,6 +1835,7 @@ package mlse_tb_env_pkg;
         "reset_core": test_reset_core();
         "reset_reg": test_reset_reg();
         "reset_both": test_reset_both();
+        "status_reset": test_status_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
