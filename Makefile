@@ -7,7 +7,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci signoff clean tile tile-final top floorplan-check bitslice-check tools-check $(foreach level,mlse_tile mlse_top,$(foreach stage,synth floorplan place cts route gds check equiv early signoff,$(level)-$(stage))) mlse_tile-abstract mlse_tile-views mlse_top-power-sources mlse_top-power-check
+.PHONY: FORCE all ci signoff clean tile tile-final top floorplan-check bitslice-check tools-check $(foreach level,mlse_tile mlse_top,$(foreach stage,synth floorplan place cts route gds check equiv early signoff,$(level)-$(stage))) mlse_tile-abstract mlse_tile-views mlse_top-power-sources mlse_top-power-check images
 
 LEVELS := mlse_tile mlse_top
 .DEFAULT_GOAL := all
@@ -185,6 +185,16 @@ floorplan-check: build/mlse_tile/floorplan.def build/mlse_tile/place.def build/m
 
 bitslice-check: build/mlse_tile/place.def
 	python3 scripts/check_bitslice.py build/mlse_tile/place.def build/mlse_tile/bitslice_sites.txt
+
+# LAYOUT PICTURES
+# The pictures in doc/images are drawn from the final GDS by KLayout.
+IMAGE_WIDTH_mlse_tile := 700
+IMAGE_WIDTH_mlse_top := 1400
+doc/images/%.png: build/%/final.gds scripts/layout_image.py
+	IMAGE_GDS=$< IMAGE_LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
+	    $(PYTHON_EXE) scripts/layout_image.py > build/$*/image.log 2>&1 || { tail -20 build/$*/image.log; exit 1; }
+
+images: doc/images/mlse_tile.png doc/images/mlse_top.png
 
 # GROUPS
 all: tile top
