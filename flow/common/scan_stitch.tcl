@@ -125,6 +125,11 @@ foreach {clock chains} $scan_chains {
         set port [$block findBTerm "scan_out\[$chain\]"]
         set old [$port getNet]
         if {$old ne "NULL" && [driven_by_block $old]} {
+            # The port moves off this net, which must then lose the port's
+            # name, or a netlist written from the layout shorts the two.
+            if {[$old getName] eq "scan_out\[$chain\]"} {
+                $old rename "scan_tiles_out\[$chain\]"
+            }
             set net $old
         } else {
             set net [scan_net $block "scan_in\[$chain\]"]
