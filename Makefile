@@ -211,6 +211,7 @@ signoff:
 	$(MAKE) TILE_VIEWS_FROM=final mlse_top-gds mlse_top-power-check
 	signoff run signoff/mlse_tile.toml
 	signoff run signoff/mlse_top.toml
+	$(MAKE) checks
 
 clean:
 	rm -rf build/mlse_tile build/mlse_top

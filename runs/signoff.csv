@@ -12,3 +12,17 @@ mlse_tile,setup_slack_ns,0.046174
 mlse_tile,synth_cells,14880
 mlse_tile,timed_endpoints,14491
 mlse_tile,wire_length_um,105437
+mlse_top,bench_symbols_per_cycle,16
+mlse_top,cell_area_um2,3480.64
+mlse_top,core_area_um2,148502
+mlse_top,die_area_um2,152067
+mlse_top,excepted_endpoints,2770
+mlse_top,exceptions,16
+mlse_top,hold_slack_ns,0.006563
+mlse_top,max_delays_ns,11.136
+mlse_top,period_ns,1.136
+mlse_top,power_mw,273.091
+mlse_top,setup_slack_ns,0.183405
+mlse_top,synth_cells,10545
+mlse_top,timed_endpoints,47848
+mlse_top,wire_length_um,1.07865e+06
