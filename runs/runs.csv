@@ -19,3 +19,10 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,ut
 006,b49acca,mlse_top,global_route,2.5,0,10.2,0,,,23987,68,006_first_signoff.rst
 006,b49acca,mlse_top,route,138.2,0,4.2,0,0,,23987,68,006_first_signoff.rst
 007,0435996,mlse_tile,signoff,46.2,0,11.2,0,0,2616.1,18736,67.5,007_tile_hold.rst
+008,e848480,mlse_top,place,46.7,0,4.5,,,,,,008_top_signoff.rst
+008,e848480,mlse_top,cts,81.5,0,7.1,,,,23158,,008_top_signoff.rst
+008,e848480,mlse_top,global_route (first),-74.2,-173.3,-2.4,542,,,,,008_top_signoff.rst
+008,e848480,mlse_top,global_route,146.3,0,9.1,527,,,,68.4,008_top_signoff.rst
+008,e848480,mlse_top,route,189.6,0,6.4,,0,,24575,68.4,008_top_signoff.rst
+008,e848480,mlse_top,signoff,183.4,0,6.6,,0,3480.6,,,008_top_signoff.rst
+008,e848480,mlse_tile,signoff,46.2,0,11.2,0,0,2616.1,18736,67.5,008_top_signoff.rst
