@@ -45,6 +45,9 @@ Physical integration
 - Samples enter on the west edge, decisions leave on the east edge, and the
   register port is on the north edge. Scan ports are on the south edge.
 - The block routes signals up to M7. M8 and M9 carry only the power mesh,
-  which the chip's bump array feeds.
+  which the chip's bump array feeds. The block must be placed so that the
+  chip's VDD bumps fall at (15.5, 24.3) um plus multiples of 50 um from its
+  origin and the VSS bumps 25 um further in x and y, where its M9 straps
+  stand. The drop of 1.48% (VDD) and 1.37% (VSS) in run 008 assumes that.
 - The static IR drop limit of 3% is shared as 2% in the top and 1% in each
   tile, so the chip's grid above the block must not add to it.
