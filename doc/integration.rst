@@ -46,7 +46,7 @@ Physical integration
   register port is on the north edge. Scan ports are on the south edge.
 - The block routes signals up to M7. M8 and M9 carry only the power mesh,
   which the chip's bump array feeds. The block must be placed so that the
-  chip's VDD bumps fall at (15.5, 24.3) um plus multiples of 50 um from its
+  chip's VDD bumps fall at (15.492, 24.255) um plus multiples of 50 um from its
   origin and the VSS bumps 25 um further in x and y, where its M9 straps
   stand. The drop of 1.48% (VDD) and 1.37% (VSS) in run 008 assumes that.
 - The static IR drop limit of 3% is shared as 2% in the top and 1% in each
