@@ -22,3 +22,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+# OUTLINE at 58% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4280.0                       # 4,192 um2 as frozen, and 2% for late changes

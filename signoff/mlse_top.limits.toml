@@ -68,3 +68,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 16.0
+
+# OUTLINE, 16 tiles at 58% with channels of at most 12 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 155100.0                     # 556.0 x 273.5 um as frozen, and 2% for late changes
