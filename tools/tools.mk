@@ -19,6 +19,13 @@ ROUTER_SETTINGS := tools/router_settings.tcl
 export ROUTER_SETTINGS
 place_and_route = LEVEL=$(1) laypnr -exit -no_splash -no_init $(THREAD_OPTION) $(2)
 
+# EXTRACTION
+# OpenROAD extracts, because laypnr's extract_parasitics gave about 2% less
+# wire resistance than sign-off's extraction on the same DEF and rules, which
+# moved hold at FF by up to 4.5 ps. OpenROAD's matched it net for net.
+# $(call extract,LEVEL,STAGE): build/LEVEL/STAGE.def to build/LEVEL/STAGE.spef
+extract = LEVEL=$(1) EXTRACT_STAGE=$(2) openroad -exit -no_splash -no_init $(THREAD_OPTION) flow/common/extract.tcl
+
 # EQUIVALENCE
 # Run in the real folder that holds the job, with the inputs in in/ below it.
 # $(call equivalence,FOLDER)
