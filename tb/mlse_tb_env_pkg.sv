@@ -18,8 +18,10 @@ package mlse_tb_env_pkg;
   localparam realtime RESET_LENGTH = 100ns;
   localparam realtime SNAPSHOT_AGE = 200ns;
   localparam realtime REG_PERIOD = 10ns;
+  localparam realtime SNAPSHOT_MIN_AGE = 2 * REG_PERIOD;
   localparam int FIRST_ACCEPTED_EDGE = 8;
   localparam int FIRST_REQUEST_EDGE = 3;
+  localparam int TILE_PAIRS = 8;
 
   class mlse_tb_env;
 
@@ -493,12 +495,11 @@ package mlse_tb_env_pkg;
       reg_expect(ADDR_EPOCH, 16'(value), what);
     endtask
 
-    task check_counter(int which, string what);
-      logic [15:0] data;
+    task check_counter(int which, string what, output logic [15:0] data);
       int high;
       int low;
       reg_read(ADDR_BLOCKS_SHORT + 8'(which), data);
-      high = counter_at(which, reg_ack_time);
+      high = counter_at(which, reg_ack_time - SNAPSHOT_MIN_AGE);
       low = counter_at(which, reg_ack_time - SNAPSHOT_AGE - 16 * clk_period);
       if (int'(data) < low || int'(data) > high)
         fail($sformatf("%s: register %h reads %0d, expected %0d to %0d", what,
@@ -506,8 +507,9 @@ package mlse_tb_env_pkg;
     endtask
 
     task check_counters(string what);
+      logic [15:0] data;
       for (int which = 0; which < 3; which++)
-        check_counter(which, what);
+        check_counter(which, what, data);
     endtask
 
     task expect_counters(string what);
@@ -915,6 +917,48 @@ package mlse_tb_env_pkg;
         send_pairs(pairs);
       end
       drain("cases");
+      send_shifted_pairs(pairs);
+    endtask
+
+    // PAIRS OFF THE SLOT FRAME
+    // A one-cycle gap before every pair for tiles 0 and 1 starts its forward pass one cycle later
+    // against the previous pass in those tiles than at full rate, so it meets the survivor port's
+    // slot frame at another phase. The pairs run on until tiles 0 and 1 have taken two of them.
+    localparam int SHIFTED_ROUNDS = 2;
+
+    task send_shifted_pairs(mlse_block_pair pairs[$]);
+      int first = pairs_accepted;
+      int count = (TILE_PAIRS - first % TILE_PAIRS) % TILE_PAIRS + (SHIFTED_ROUNDS - 1) * TILE_PAIRS + 1;
+      longint reference[2];
+      longint latency;
+
+      @(negedge vif.clk);
+      for (int n = 0; n < count; n++) begin
+        if ((first + n) % TILE_PAIRS == 0) begin
+          drive_idle();
+          @(negedge vif.clk);
+        end
+        send_pair_now(pairs[n % pairs.size()]);
+      end
+      drain("pairs off the slot frame");
+
+      // Specification, Survivor RAM port schedule: ready 719 cycles after the last beat
+      for (int s = 0; s < 2; s++)
+        reference[s] = dec_start_of.exists(s) ? dec_start_of[s] - start_cycle_of[0] : -1;
+      for (int p = 0; p < pairs_accepted; p++)
+        for (int s = 0; s < 2; s++) begin
+          if (!dec_start_of.exists(2 * p + s)) begin
+            fail($sformatf("pair %0d stream %0d has no decisions", p, s));
+            continue;
+          end
+          latency = dec_start_of[2 * p + s] - start_cycle_of[p];
+          if (latency != reference[s])
+            fail($sformatf("pair %0d stream %0d for tile %0d leaves %0d cycles after its start, pair 0 after %0d%s",
+                           p, s, 2 * (p % TILE_PAIRS) + s, latency, reference[s],
+                           (p >= first) ? " (off the slot frame)" : ""));
+        end
+      note($sformatf("%0d pairs off the slot frame, latency %0d and %0d cycles", count, reference[0],
+                     reference[1]));
     endtask
 
     // TABLE CHANGES BETWEEN BACK-TO-BACK BLOCKS
@@ -1180,6 +1224,56 @@ package mlse_tb_env_pkg;
 
       drain("registers");
       check_counters("registers");
+      check_snapshot_age();
+    endtask
+
+    // SNAPSHOT AGE
+    // A stray beat in every cycle makes BEATS_STRAY count clk edges, so each read dates its
+    // snapshot. Reads 50 ns apart step through every reg_clk cycle of the 60 ns snapshot handshake.
+    localparam int AGE_READS = 12;
+
+    function realtime counter_reached(int which, int value);
+      for (int n = counter_time.size() - 1; n >= 0; n--)
+        if (counter_which[n] == which && counter_history[n] <= value)
+          return counter_time[n];
+      return 0;
+    endfunction
+
+    task check_snapshot_age();
+      logic [15:0] data;
+      logic [15:0] first;
+      realtime age;
+      realtime youngest = 1s;
+      realtime oldest = 0;
+      bit streaming = 1'b1;
+
+      fork
+        begin
+          @(negedge vif.clk);
+          while (streaming) begin
+            drive_beat(1'b0, random_beat());
+            @(negedge vif.clk);
+          end
+          drive_idle();
+        end
+        begin
+          wait_ns(SNAPSHOT_AGE + 50ns);
+          for (int read = 0; read < AGE_READS; read++) begin
+            @(negedge vif.reg_clk);
+            check_counter(STRAY, "snapshot age", data);
+            age = reg_ack_time - counter_reached(STRAY, int'(data));
+            youngest = (age < youngest) ? age : youngest;
+            oldest = (age > oldest) ? age : oldest;
+            if (read == 0)
+              first = data;
+          end
+          streaming = 1'b0;
+          if (data == first)
+            fail("bench: BEATS_STRAY did not move while the stray beats ran");
+        end
+      join
+      note($sformatf("snapshot age at reg_ack: %0d reads, %0.1f to %0.1f ns by the counter model",
+                     AGE_READS, youngest / 1ns, oldest / 1ns));
     endtask
 
     // CORE RESET ALONE
