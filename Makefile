@@ -7,7 +7,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci signoff clean tile tile-final top floorplan-check bitslice-check tools-check $(foreach level,mlse_tile mlse_top,$(foreach stage,synth floorplan place cts route gds check equiv early signoff,$(level)-$(stage))) mlse_tile-abstract mlse_tile-views mlse_top-power-sources mlse_top-power-check images
+.PHONY: FORCE all ci signoff clean tile tile-final top floorplan-check bitslice-check tools-check $(foreach level,mlse_tile mlse_top,$(foreach stage,synth floorplan place cts route eco timing gds check equiv early signoff,$(level)-$(stage))) mlse_tile-abstract mlse_tile-views mlse_top-power-sources mlse_top-power-check images
 
 LEVELS := mlse_tile mlse_top
 .DEFAULT_GOAL := all
@@ -31,8 +31,8 @@ logged = $(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
 # STAGES OF EACH LEVEL
 define level_rules
 $(1)_RTL := $$(call level_list,$(1),rtl_files)
-# The clock and route hooks count only from their own stages on.
-$(1)_SCRIPTS := $$(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl,$$(wildcard flow/$(1)/*.tcl))
+# The clock, route and ECO hooks count only from their own stages on.
+$(1)_SCRIPTS := $$(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl,$$(wildcard flow/$(1)/*.tcl))
 
 build/$(1)/synth.hash: $$($(1)_RTL) tools/synth.tcl $(COMMON) flow/$(1)/setup.tcl constraints/$(1).sdc FORCE
 	$$(call input_hash,$$(call synthesize,$(1),build/$(1)))
@@ -65,9 +65,38 @@ build/$(1)/cts.odb build/$(1)/cts.def &: build/$(1)/cts.hash
 build/$(1)/route.hash: build/$(1)/cts.odb $(COMMON) flow/common/route.tcl $$($(1)_SCRIPTS) $$(wildcard flow/$(1)/route.tcl) constraints/$(1).sdc FORCE
 	$$(call input_hash,$$(call place_and_route,$(1),flow/common/route.tcl))
 
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.hash
+build/$(1)/route.odb build/$(1)/route.def build/$(1)/route.v &: build/$(1)/route.hash
 	$$(call logged,build/$(1)/route.log,$$(call place_and_route,$(1),flow/common/route.tcl))
-	grep -h "^corner \|^vt mix\|^route:" build/$(1)/route.log
+	grep -h "^vt mix\|^route:" build/$(1)/route.log
+
+# Extraction of the routed and of the final layout, from the DEF
+build/$(1)/%_spef.hash: build/$(1)/%.def $(COMMON) flow/common/extract.tcl flow/$(1)/setup.tcl FORCE
+	$$(call input_hash,$$(call extract,$(1),$$*))
+
+build/$(1)/%.spef: build/$(1)/%_spef.hash
+	$$(call logged,build/$(1)/$$*_extract.log,$$(call extract,$(1),$$*))
+
+# The ECO works on the routed layout and its extraction, and runs on every
+# build, also when it finds nothing to mend.
+build/$(1)/eco.hash: build/$(1)/route.odb build/$(1)/route.spef $(COMMON) flow/common/eco.tcl $$($(1)_SCRIPTS) flow/$(1)/eco.tcl constraints/$(1).sdc FORCE
+	$$(call input_hash,$$(call place_and_route,$(1),flow/common/eco.tcl))
+
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/eco.rpt &: build/$(1)/eco.hash
+	$$(call logged,build/$(1)/eco.log,$$(call place_and_route,$(1),flow/common/eco.tcl))
+	sed -n "1,8p" build/$(1)/eco.rpt
+
+# Timing of the final layout at every corner in both modes, a session each
+build/$(1)/timing.hash: build/$(1)/final.odb build/$(1)/final.spef $(COMMON) flow/common/timing.tcl $$($(1)_SCRIPTS) constraints/$(1).sdc FORCE
+	$$(call input_hash,$$(call place_and_route,$(1),flow/common/timing.tcl))
+
+build/$(1)/timing.rpt: build/$(1)/timing.hash
+	rm -f $$@
+	for mode in func shift; do for corner in SS FF TT; do \
+	    $$(call logged,build/$(1)/timing_$$$${mode}_$$$$corner.log,TIMING_MODE=$$$$mode VIEW_CORNER=$$$$corner $$(call place_and_route,$(1),flow/common/timing.tcl)); \
+	    grep -h "^timing " build/$(1)/timing_$$$${mode}_$$$$corner.log >> $$@.new; \
+	done; done
+	mv $$@.new $$@
+	cat $$@
 
 # The layer map is the platform's. Its LEF paths count from the DEF's folder,
 # or the GDS loses its vias with a warning only.
@@ -85,8 +114,10 @@ $(1)-synth: build/$(1)/synth.v
 $(1)-floorplan: build/$(1)/floorplan.odb
 $(1)-place: build/$(1)/place.odb
 $(1)-cts: build/$(1)/cts.odb
-$(1)-route: build/$(1)/final.odb
-$(1)-gds: build/$(1)/final.gds
+$(1)-route: build/$(1)/route.odb
+$(1)-eco: build/$(1)/final.odb
+$(1)-timing: build/$(1)/timing.rpt
+$(1)-gds: build/$(1)/final.gds build/$(1)/timing.rpt
 
 # Checks of the placed level, rerun every time
 $(1)-check: build/$(1)/place.odb
@@ -144,7 +175,7 @@ TILE_VIEW_SCRIPT := flow/common/abstract.tcl
 TILE_VIEW_INPUTS := build/mlse_tile/place.odb
 endif
 
-build/mlse_top/route.hash: $(ROUTER_SETTINGS)
+build/mlse_top/route.hash build/mlse_top/eco.hash: $(ROUTER_SETTINGS)
 
 build/mlse_tile/abstract.hash: $(TILE_VIEW_INPUTS) $(COMMON) $(TILE_VIEW_SCRIPT) constraints/mlse_tile.sdc FORCE
 	$(call input_hash,$(call place_and_route,mlse_tile,$(TILE_VIEW_SCRIPT)))
@@ -162,7 +193,7 @@ mlse_tile-views:
 	$(MAKE) TILE_VIEWS_FROM=final mlse_tile-abstract
 # Every stage of the top reads the tile's views, and its timing moves with
 # their Liberty even where the layout of the stage before is unchanged.
-build/mlse_top/floorplan.hash build/mlse_top/place.hash build/mlse_top/cts.hash build/mlse_top/route.hash: $(TILE_VIEWS)
+build/mlse_top/floorplan.hash build/mlse_top/place.hash build/mlse_top/cts.hash build/mlse_top/route.hash build/mlse_top/eco.hash build/mlse_top/timing.hash: $(TILE_VIEWS)
 
 # POWER SOURCES OF THE TOP
 # The grid script writes the bump feed points. They are kept at the end of the

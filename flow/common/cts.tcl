@@ -15,11 +15,11 @@ report_cts
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival of the tree, so the constraints are
-# read again now that the tree stands.
+# read again now that the tree stands, on its estimated wires.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # SETUP REPAIR
 repair_timing -setup

@@ -1,16 +1,15 @@
 source flow/common/session.tcl
 set corner [lindex $corners 0]
 
-# DATABASE, CONSTRAINTS AND PARASITICS
+# DATABASE, PARASITICS AND CONSTRAINTS
 # The views are written without drivers on the ports, since the clock port's
 # driver would be counted into every arc of the model.
 read_db $build_dir/final.odb
+read_spef $build_dir/final.spef
 set views_without_drivers 1
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-read_spef $build_dir/final.spef
 report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

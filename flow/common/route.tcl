@@ -1,10 +1,7 @@
 source flow/common/session.tcl
 
-# DATABASE AND CONSTRAINTS
+# DATABASE
 read_db $build_dir/cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 if {[file exists $level_dir/route.tcl]} {
@@ -30,6 +27,15 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $build_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# CONSTRAINTS
+# The SDC is read on the global routes, because the port budgets take their
+# reference register from the clock arrivals that it sees when it is read.
+# Read on the placement's wires, it chose one that came 2.2 ps later than the
+# one sign-off chose at FF, which hid hold misses on port paths (run 009).
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -38,7 +44,7 @@ report_tns -digits 1
 # Setup repair may take SLVT, and the hold buffers stay LVT.
 global_route -start_incremental
 unset_dont_use *_ASAP7_75t_SL
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -85,30 +91,15 @@ set drc_count [[[ord::get_db_block] findMarkerCategory DRC] getMarkerCount]
 puts "route: $drc_count violations after fill"
 
 # RESULTS
-# The database and DEF are written before extraction, which would drop the
-# router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-if {$drc_count > 0} {
-    error "route: $drc_count violations, see $build_dir/route_check.rpt"
-}
-
-# EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
-foreach corner $corners {
-    puts [format "corner %s: worst setup slack %.1f, worst hold slack %.1f" \
-        $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-    report_clock_latency -digits 1 -corner $corner
-    report_clock_skew -digits 1 -corner $corner
-}
-report_tns -digits 1
-report_checks -path_delay max -digits 1
-report_checks -path_delay min -digits 1
-report_check_types -violators -max_slew -max_capacitance -max_fanout
+# The database and DEF are written before any extraction, which would drop
+# the router's patches. Extraction and the last repairs follow in the ECO
+# stage.
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
+write_verilog $build_dir/route.v
 report_vt_mix $slvt_limit_pct
 report_design_area
 report_wire_length -summary
+if {$drc_count > 0} {
+    error "route: $drc_count violations, see $build_dir/route_check.rpt"
+}

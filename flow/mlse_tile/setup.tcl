@@ -27,7 +27,8 @@ set scan_tail_avoid {}
 # CLOCK TREE
 set clock_layers M4-M6              ;# clock nets that reach no register
 set clock_max_skew 25               ;# of the chip's 100 ps
-set hold_margin 15                  ;# sign-off reads FF hold up to 2.6 ps worse than the route stage, and flat timing 4 to 6 ps worse
+set hold_margin 7.0                 ;# as in the ECO, which mends what extraction moves
+set setup_margin 30                 ;# at global route, which reads setup about 17 ps worse than extraction
 set slvt_limit_pct 35
 
 # ROUTING

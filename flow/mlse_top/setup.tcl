@@ -29,6 +29,7 @@ set scan_tail_avoid {*.meta*}
 # CLOCK TREE AND ROUTING
 set clock_layers M5-M7              ;# clock nets that reach no register
 set hold_margin 5.0                 ;# ps, at the clock tree and at global route
+set setup_margin 0                  ;# at global route
 set slvt_limit_pct 35
 
 # ROUTING
