@@ -43,8 +43,16 @@ side they take 41.61 um, which fits a column pitch of about 65 um.
 In each column the sample RAM stands above the west part of its tile with its
 pins facing east, and the survivor RAM stands over the channel east of the
 tile with its pins facing west. The 23.6 um between them is the gap of the
-column. The wires of both RAMs leave their pin edges on M4 into the gap, turn
-down on M3, M5 or M7, and reach the tile's outer edge. The read data are at
+column. Both RAMs stand 6.912 um west of the tile's column, so the sample RAM
+overhangs the channel west of the tile. The tile's read data pins start
+10.4 um west of the sample RAM's pin edge, and the wires of those under the
+RAM turn back west over it on M6, beside the stream bus. Unshifted, 204 read
+data wires turned back there. The floorplan takes the shift, in steps of
+0.432 um, that leaves the fewest wires turning back at either RAM: 69 at the
+sample RAM and 66 over the survivor RAM, whose pin edge now stands west of
+the tile's last survivor pins. The wires of both RAMs leave their pin edges
+on M4 into the gap, turn down on M3, M5 or M7, and reach the tile's outer
+edge. The read data are at
 the bottom of each RAM's pin stack, next to the tile, and the clock pin is at
 the top.
 
@@ -130,21 +138,25 @@ The die is built from the tile outer size, the band and the two edge strips:
 
 * column pitch: tile width 54.864 um plus 10 um, rounded up to 0.432 um, is
   65.232 um. The channel between tiles of a row is 10.368 um.
-* middle channel: 11.61 um. It carries the decision OR chain, the grants and
-  ready levels and the clock tree, and 10 um showed global-route overflow at
-  its west end (below).
-* band: 46.8 um of sample RAM, a strip of 4.32 um between the RAMs and the
-  tile row, and 1.08 um to the core edge, about 52.2 um.
+* middle channel: 10.53 um. It carries the decision OR chain, the grants and
+  ready levels, the clock tree, and the table and control wires of the
+  slices, which climb over their tiles on M7.
+* band: 46.8 um of sample RAM on the core edge and a strip of 5.94 um between
+  the RAMs and the tile row, about 52.7 um. The strip holds the slices'
+  sample registers, and the stream bus runs through it. It takes the 1.08 um
+  that lay between the RAMs and the core edge, where the RAMs' halo left no
+  rows, and 1.08 um of the middle channel.
 * west strip: 24.192 um for the framer, table builder and register port. East
   strip: 15.984 um for the sequencer. Core margin: 2.16 um.
 
 =========================  ==============================================
-Figure (placement run)     Value
+Figure (run 010)           Value
 =========================  ==============================================
-Die                        555.984 x 272.430 um
-Ratio                      2.041
-Tile rows                  row 1 at y 54.54 um, row 0 at y 142.02 um
-Channels between tiles     10.368 um in the rows, 11.61 um between them
+Die                        555.984 x 273.510 um
+Ratio                      2.033
+Tile rows                  row 1 at y 55.08 um, row 0 at y 142.02 um
+Channels between tiles     10.368 um in the rows, 10.53 um between them
+Strips                     5.94 um between each band and its tile row
 Gap between RAMs           23.62 um in every column
 =========================  ==============================================
 
@@ -164,9 +176,11 @@ Regions
 The top's netlist is flat, and only its registers carry their units' names.
 The floorplan makes an inclusive region for each unit and fills it with the
 unit's registers, and then with every gate whose nets lead mostly to one
-region (four passes, nets of more than 24 pins left out). The first global
-placement honours the regions, and the place stage then releases them,
-because the legalizer keeps every other cell out of a region.
+region (four passes, nets of more than 24 pins left out). A gate that no
+region wins joins the region of the cells it drives, or else of those that
+drive it, in four more passes. The first global placement honours the
+regions and keeps every other cell out of them, and the place stage then
+releases them, because the legalizer would do the same.
 
 =====================  ==========================================  =========
 Region                 Place                                       Registers
@@ -179,16 +193,28 @@ framer                 west strip, middle (framer, table builder,  641
 stream 1 input         west strip, from the south edge to the      128
                        middle of row 1
 sequencer              east strip, beside the tile rows            130
-slice band, per tile   gap of its band and the strip along its     158
-                       outer edge
-slice channel, per     half of the middle channel in front of its  19
-tile                   inner edge (decision stage, grant, ready)
+slice band, per tile   strip along its outer edge, from the        128
+                       channel west of the tile to 2.16 um short
+                       of the sample RAM's pin edge (samples)
+slice channel, per     half of the middle channel in front of its  49
+tile                   inner edge (decision stage, grant, ready,
+                       table, control, reset)
 =====================  ==========================================  =========
 
 In the placement run 4,929 gates joined the regions. Splitting the input
 registers by stream sends each stream's bus east along its own band. With
 one framer region the buses ran through the middle channel, over the tiles
 on M7, and global routing overflowed at the channel's west end.
+
+Up to run 008 the inverters between the register port's holding copy and the
+table builder's taps won no vote and belonged to no region. The first
+placement pushed them out of the west strip to the mouth of the first
+channel between tiles, and 527 tracks overflowed there and at the RAM edges.
+In run 010, 918 gates joined by their loads or drivers, and the first global
+route overflows by 1 track (run record 010). The slices' table and control
+registers stand in the middle channel because the M5 straps' via stacks
+narrow the strips to 15 to 19 tracks per gcell row every 5.4 um, which the
+sample bus alone nearly fills.
 
 Track budgets
 -------------
@@ -341,7 +367,8 @@ placed tile, the placed top (or its floorplan) and the flow's settings to:
 * die ratio 1.9 to 2.1, tile order and orientation by row, channels of at
   most 12 um,
 * macros in R0, R180, MX or MY, and each tile's RAMs beside its outer edge in
-  the orientation of the table above,
+  the orientation of the table above, within 6 um of the edge and over no
+  more of the channels beside the tile than 12 um,
 * no cell in a keep-out or on a tile, top pins on their edges, clock and reset
   at the south end of the west edge,
 * scan chains from ``scan_in[c]`` to ``scan_out[c]`` through every scan flop
@@ -356,6 +383,9 @@ Tile with one register moved by 5 um                fail      5.000 um offset
 Top with one sample RAM in R90 and tile 4 moved     fail      3 failed
   by 3 um
 Tile with ``sbuf_ce`` on the south edge             fail      1 failed
+Placed top of run 010                               pass      0 failed
+Top of run 010 with u_sample_ram_4 moved 13 um      fail      1 failed
+  further west
 ==================================================  ========  ==============
 
 Open items
@@ -366,7 +396,7 @@ Open items
   place stage repaired setup, the placed top met with +315 ps at SS with
   ideal clocks (runs table, run 004). A global route estimate of the same
   database read +151 ps, so the 500 um hops lose about 170 ps to real wires.
-* The peak of 135% under the north band's sample RAMs is what detailed
-  routing will meet first. Should it fail there, the stretch of RAM pins can
-  start further east, or the strip grow from 4.32 um.
+* The global route of run 010 leaves 1 track over the adjusted capacity,
+  before and after repair, in the south strip at tile 9 where an M5 strap
+  column meets the tile's table and sample pins (run record 010).
 * No static drop has been analysed yet. No clock tree has been built.

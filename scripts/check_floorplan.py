@@ -327,7 +327,8 @@ def check_top(report, root, layout, masters):
                 continue
             ram_box = layout.box(rams[0], masters)
             beside = (0 <= ram_box[1] - box[3] <= 6.0) if row == 0 else (0 <= box[1] - ram_box[3] <= 6.0)
-            column = ram_box[0] >= box[0] - 1e-6 and ram_box[2] <= box[2] + MAX_CHANNEL_UM
+            # A RAM may stand over the channel on either side of its tile.
+            column = ram_box[0] >= box[0] - MAX_CHANNEL_UM and ram_box[2] <= box[2] + MAX_CHANNEL_UM
             if not (beside and column):
                 placement_ok.append(f"{rams[0]} not beside the outer edge of {name}")
             if layout.components[rams[0]][3] != want[row]:

@@ -63,19 +63,22 @@ set margin [snap_up $core_margin 0.54]
 set west_width 24.192               ;# framer, table builder and register port
 set east_width 15.984               ;# output sequencer
 set channel_target 10.0             ;# between tiles of one row
-set middle_target 11.6              ;# between the rows, where decisions and the table bus run east
-set strip 4.32                      ;# between a RAM band and its tile row
-set band_edge 1.08                  ;# between the RAMs and the core edge
+set middle_target 10.5              ;# between the rows, where the decisions run east
+# The strip between a band and its tile row holds the slice registers beside
+# their tile pins. It takes the room between the RAMs and the core edge, where
+# rows would only be lost to the RAMs' halo, and 1.08 um of the middle
+# channel, which carries little more than the decisions and the clock.
+set strip 5.94                      ;# between a RAM band and its tile row
 
 set pitch [snap_up [expr {$tile_width + $channel_target}] $x_step]
 set channel [expr {$pitch - $tile_width}]
 set column_x0 [expr {$margin + $west_width}]
-set row1_y [snap_up [expr {$margin + $band_edge + $sample_height + $strip}] $row_height]
+set row1_y [snap_up [expr {$margin + $sample_height + $strip}] $row_height]
 set row0_y [snap_up [expr {$row1_y + $tile_height + $middle_target}] $row_height]
 set middle_channel [list [expr {$row1_y + $tile_height}] $row0_y]
 set north_band_y [expr {$row0_y + $tile_height + $strip}]
 set die_width [snap_up [expr {$column_x0 + 7 * $pitch + $tile_width + $east_width + $margin}] $x_step]
-set die_height [snap_up [expr {$north_band_y + $sample_height + $band_edge + $margin}] $row_height]
+set die_height [snap_up [expr {$north_band_y + $sample_height + $margin}] $row_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -99,21 +102,56 @@ proc place_fixed {inst x y orientation} {
     $inst setPlacementStatus LOCKED
 }
 
+# The tile's read data pins start 10.4 um west of the sample RAM's pin edge,
+# and the wires of those under the RAM turn back west over it on M6, next to
+# the tile where the stream bus runs east. Both RAMs of a column therefore
+# stand west of the tile's column, which leaves every gap as wide as before,
+# by the step that leaves the fewest wires turning back at either RAM. Past
+# the survivor pins the survivor RAM's wires turn back east over it instead,
+# where little else runs.
+proc pin_centres {master pattern} {
+    set centres {}
+    foreach mterm [$master getMTerms] {
+        if {[string match $pattern [$mterm getName]]} {
+            set box [$mterm getBBox]
+            lappend centres [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+    }
+    return $centres
+}
+set sample_pins [pin_centres $tile_master sbuf_*]
+set survivor_pins [pin_centres $tile_master surv_*]
+set ram_shift 0.0
+set fewest [llength $sample_pins]
+for {set step 0} {$step * $x_step < $channel_target} {incr step} {
+    set shift [expr {$step * $x_step}]
+    set sample_edge [expr {$sample_width - $shift}]
+    set survivor_edge [expr {$pitch - $survivor_width - $shift}]
+    set turning [expr {max([llength [lmap x $sample_pins {if {$x >= $sample_edge} continue; set x}]], \
+        [llength [lmap x $survivor_pins {if {$x <= $survivor_edge} continue; set x}]])}]
+    if {$turning < $fewest} {
+        set fewest $turning
+        set ram_shift $shift
+    }
+}
+puts [format "RAMs stand %.3f um west of their tile columns, %d wires turn back at the worse RAM" $ram_shift $fewest]
+
 for {set column 0} {$column < 8} {incr column} {
     set x [expr {$column_x0 + $column * $pitch}]
-    set survivor_x [expr {$x + $pitch - $survivor_width}]
+    set sample_x [expr {$x - $ram_shift}]
+    set survivor_x [expr {$x + $pitch - $survivor_width - $ram_shift}]
     foreach row {0 1} {
         set inst $tile([expr {2 * $column + $row}])
         set sample $ram_of([$inst getName],fakeram7_64x256)
         set survivor $ram_of([$inst getName],fakeram7_256x32)
         if {$row == 0} {
             place_fixed $inst $x $row0_y R0
-            place_fixed $sample $x $north_band_y MY
+            place_fixed $sample $sample_x $north_band_y MY
             place_fixed $survivor $survivor_x $north_band_y R0
         } else {
             set band_top [expr {$row1_y - $strip}]
             place_fixed $inst $x $row1_y MX
-            place_fixed $sample $x [expr {$band_top - $sample_height}] R180
+            place_fixed $sample $sample_x [expr {$band_top - $sample_height}] R180
             place_fixed $survivor $survivor_x [expr {$band_top - $survivor_height}] MX
         }
     }
@@ -201,29 +239,35 @@ region_of framer [list [list $margin $row1_middle $west_right $row0_middle]] \
 region_of sequencer [list [list $east_left $row1_y $core_right [expr {$row0_y + $tile_height}]]] \
     {u_sequencer.*}
 
-# A tile's slice registers stand in the gap of its band and in the strip
-# along its outer edge. Its decision stage, grant and ready registers stand in
-# the half of the middle channel in front of the tile's inner edge.
+# A tile's sample registers stand in the strip along its outer edge, from the
+# channel west of the tile to short of the sample RAM's pin edge, where the
+# tile's sample pins are. Placed in the gap or east of the pin edge, their
+# wires to those pins crossed the read data that turn back over the RAM.
+# Its decision stage, grant and ready registers, and those of its table,
+# control and reset pins, stand in the half of the middle channel in front of
+# the tile's inner edge. The wires from the latter climb over the tile on M7,
+# so that the strip carries the sample bus alone through the power straps'
+# via stacks, which narrow it every 5.4 um.
 set channel_middle [expr {($row1_y + $tile_height + $row0_y) / 2}]
 for {set column 0} {$column < 8} {incr column} {
     set x [expr {$column_x0 + $column * $pitch}]
-    set gap_left [expr {$x + $sample_width + 2.16}]
-    set gap_right [expr {$x + $pitch - $survivor_width - 2.16}]
+    set slice_left [expr {max($x - $channel, $west_right)}]
+    set slice_right [expr {$x - $ram_shift + $sample_width - 2.16}]
     foreach row {0 1} {
         set number [expr {2 * $column + $row}]
         if {$row == 0} {
-            set strip_box [list $x [expr {$row0_y + $tile_height}] [expr {$x + $tile_width}] $north_band_y]
-            set gap_box [list $gap_left $north_band_y $gap_right [expr {$north_band_y + $sample_height}]]
+            set strip_box [list $slice_left [expr {$row0_y + $tile_height}] $slice_right $north_band_y]
             set channel_box [list $x $channel_middle [expr {$x + $tile_width}] $row0_y]
         } else {
             set band_top [expr {$row1_y - $strip}]
-            set strip_box [list $x $band_top [expr {$x + $tile_width}] $row1_y]
-            set gap_box [list $gap_left [expr {$band_top - $sample_height}] $gap_right $band_top]
+            set strip_box [list $slice_left $band_top $slice_right $row1_y]
             set channel_box [list $x [expr {$row1_y + $tile_height}] [expr {$x + $tile_width}] $channel_middle]
         }
         region_of slice_${number}_channel [list $channel_box] \
-            [list u_slice_$number.chain_out* u_slice_$number.dec_grant* u_slice_$number.ready_out*]
-        region_of slice_${number}_band [list $gap_box $strip_box] [list u_slice_$number.*]
+            [list u_slice_$number.chain_out* u_slice_$number.dec_grant* u_slice_$number.ready_out* \
+            u_slice_$number.tbl_* u_slice_$number.smp_valid* u_slice_$number.smp_start* \
+            u_slice_$number.smp_abort* u_slice_$number.tile_rst_n* u_slice_$number.pending_out*]
+        region_of slice_${number}_band [list $strip_box] [list u_slice_$number.*]
     }
 }
 
@@ -263,4 +307,53 @@ for {set pass 0} {$pass < 4} {incr pass} {
         [$block findGroup $name] addInst $inst
     }
     puts "regions: [expr {[llength $joined] / 2}] gates joined in pass [expr {$pass + 1}]"
+}
+
+# A gate that the vote leaves out joins the region of the cells it drives, or
+# else of those that drive it. The inverter between a register port holding
+# bit and its table builder tap bit gets one vote from each side and never
+# wins a vote. Left without a region it was pushed out of the west strip,
+# which the regions cover, to the mouth of the first channel between tiles,
+# and each tap bit ran 60 um east along the middle channel and back.
+proc side_regions {inst side} {
+    global widest_net
+    set counts [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $widest_net} {
+            continue
+        }
+        if {($side eq "loads") != [$iterm isOutputSignal]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set group [[$other getInst] getGroup]
+            if {[$other getInst] eq $inst || $group eq "NULL"} {
+                continue
+            }
+            if {($side eq "loads") == [$other isInputSignal]} {
+                dict incr counts [$group getName]
+            }
+        }
+    }
+    return [dict keys $counts]
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+    set joined {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach side {loads drivers} {
+            set names [side_regions $inst $side]
+            if {[llength $names] == 1} {
+                lappend joined $inst [lindex $names 0]
+                break
+            }
+        }
+    }
+    foreach {inst name} $joined {
+        [$block findGroup $name] addInst $inst
+    }
+    puts "regions: [expr {[llength $joined] / 2}] gates joined by their loads or drivers in pass [expr {$pass + 1}]"
 }

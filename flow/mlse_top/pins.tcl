@@ -100,9 +100,39 @@ place_spread [port_bits dec_valid dec_start dec_data*] east [expr {$channel_midd
 place_spread [port_bits reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*] north 3.0 23.0 M5
 
 # SOUTH EDGE
-# Chains enter at the west end, toward tile 0, and leave at the east end,
-# after tile 15.
-place_spread [port_bits scan_en scan_in*] south 10.0 20.0 M5
+# Chains enter at the west end and leave at the east end, after tile 15. Each
+# scan_in port stands straight below the tile pin that it feeds, at the west
+# end of the first tile's north edge, so that its wire climbs over the two
+# tiles of the first column on M7. From the west strip all eight wires turned
+# into that corner, where the stream bus enters the strip.
+# The chain on reg_clk starts in the register port and has no tile pin yet,
+# so its port stands beside scan_en.
+set taken {}
+set beside [port_bits scan_en]
+foreach name [port_bits scan_in*] {
+    set net [[$block findBTerm $name] getNet]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq "" || ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend beside $name
+        continue
+    }
+    set box [$iterm getBBox]
+    set target [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+    set best {}
+    foreach slot [edge_slots south [expr {$target - 2.0}] [expr {$target + 2.0}] M5] {
+        set position [lindex $slot 0]
+        if {$position in $taken} {
+            continue
+        }
+        if {$best eq "" || abs($position - $target) < abs($best - $target)} {
+            set best $position
+        }
+    }
+    lappend taken $best
+    place_pin -pin_name $name -layer M5 -location [list $best 0] -force_to_die_boundary
+}
+set beside_x [expr {[tcl::mathfunc::max {*}$taken] + 1.0}]
+place_spread $beside south $beside_x [expr {$beside_x + 1.0}] M5
 place_spread [port_bits scan_out*] south [expr {$die_width - 20.0}] [expr {$die_width - 10.0}] M5
 
 unsuppress_message PPL 70
