@@ -225,7 +225,16 @@ doc/images/%.png: build/%/final.gds scripts/layout_image.py
 	IMAGE_GDS=$< IMAGE_LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 	    $(PYTHON_EXE) scripts/layout_image.py > build/$*/image.log 2>&1 || { tail -20 build/$*/image.log; exit 1; }
 
-images: doc/images/mlse_tile.png doc/images/mlse_top.png
+# The congestion map marks the gcell edges over the adjusted capacity in the
+# route stage's last global route. The picture before the floorplan fix came
+# from the same script on run 008's report.
+doc/images/mlse_top_congestion_after.png: build/mlse_top/congestion.rpt build/mlse_top/floorplan.def scripts/congestion_map.py
+	QT_QPA_PLATFORM=offscreen CONGESTION_RPT=$< CONGESTION_DEF=build/mlse_top/floorplan.def \
+	    CONGESTION_LEFS="$(mlse_top_LEFS)" CONGESTION_PNG=$@ \
+	    $(PYTHON_EXE) scripts/congestion_map.py > build/mlse_top/congestion_image.log 2>&1 \
+	    || { tail -20 build/mlse_top/congestion_image.log; exit 1; }
+
+images: doc/images/mlse_tile.png doc/images/mlse_top.png doc/images/mlse_top_congestion_after.png
 
 # GROUPS
 all: tile top
@@ -236,12 +245,15 @@ top: mlse_top-place
 # The flow part of CI: the tile to global placement, its checks and its proof.
 ci: mlse_tile-check mlse_tile-equiv
 
+# SIGNOFF_FLAGS passes options to both sign-off runs, such as --record after
+# a change that moves the figures.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) tile-final
 	$(MAKE) TILE_VIEWS_FROM=final mlse_top-gds mlse_top-power-check
-	signoff run signoff/mlse_tile.toml
-	signoff run signoff/mlse_top.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/mlse_tile.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/mlse_top.toml
 	$(MAKE) checks
 
 clean:

@@ -44,7 +44,7 @@ report_tns -digits 1
 # Setup repair may take SLVT, and the hold buffers stay LVT.
 global_route -start_incremental
 unset_dont_use *_ASAP7_75t_SL
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
 set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

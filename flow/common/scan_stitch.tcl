@@ -108,6 +108,32 @@ foreach {clock chains} $scan_chains {
         set members [lrange $ordered $first $last]
         set first [expr {$last + 1}]
 
+        # Where a block's chain feeds the level's flops, the band is cut at
+        # the flop nearest to scan_out, which then ends the chain, and its two
+        # ends are joined. The path from the last flop to the port has only the
+        # output budget, and it crossed the die where the band ended at the
+        # far edge.
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set old [$port getNet]
+        if {$old ne "NULL" && [driven_by_block $old]} {
+            set pin [$port getBBox]
+            set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set nearest 0
+            set shortest {}
+            set index 0
+            foreach inst $members {
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$shortest eq "" || $distance < $shortest} {
+                    set shortest $distance
+                    set nearest $index
+                }
+                incr index
+            }
+            set members [concat [lrange $members [expr {$nearest + 1}] end] [lrange $members 0 $nearest]]
+        }
+
         # A synchronizer's first stage must not end a chain, because its
         # output would then reach a port beside the second stage.
         foreach pattern $scan_tail_avoid {
@@ -122,8 +148,6 @@ foreach {clock chains} $scan_chains {
         # late clock branch into the level's earlier flops, which needs no
         # lockup latch. Elsewhere the chain starts at scan_in, and the tail
         # drives scan_out in place of the netlist's constant.
-        set port [$block findBTerm "scan_out\[$chain\]"]
-        set old [$port getNet]
         if {$old ne "NULL" && [driven_by_block $old]} {
             # The port moves off this net, which must then lose the port's
             # name, or a netlist written from the layout shorts the two.

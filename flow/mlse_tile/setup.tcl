@@ -29,6 +29,7 @@ set clock_layers M4-M6              ;# clock nets that reach no register
 set clock_max_skew 25               ;# of the chip's 100 ps
 set hold_margin 7.0                 ;# as in the ECO, which mends what extraction moves
 set setup_margin 30                 ;# at global route, which reads setup about 17 ps worse than extraction
+set route_setup_options {}
 set slvt_limit_pct 35
 
 # ROUTING

@@ -28,8 +28,16 @@ set scan_tail_avoid {*.meta*}
 
 # CLOCK TREE AND ROUTING
 set clock_layers M5-M7              ;# clock nets that reach no register
-set hold_margin 5.0                 ;# ps, at the clock tree and at global route
-set setup_margin 0                  ;# at global route
+set hold_margin 5.0                 ;# ps, at the clock tree and at global route; the ECO takes it to 7
+# With the channel and bands clear, the repair on global routes finds no
+# failing end and leaves the paths from the sample ports and to scan_out at
+# their placement sizes. Those carry most of the period as port delay, so they
+# are repaired for the 200 ps of slack that they had in the last signed-off
+# layout.
+set setup_margin 200                ;# ps, at global route
+# Cells are only sized up there, because sizing down for area gave up hold
+# slack that the hold repair then bought back with buffers in the strips.
+set route_setup_options {-skip_size_down}
 set slvt_limit_pct 35
 
 # ROUTING
