@@ -75,14 +75,18 @@ First review
      - The central channel could not carry the sample and table buses.
      - major
      - Samples and table loads run along the RAM bands, and the table bus is
-       25 wires.
-     - Global route of the top with no overflow (not yet run).
+       25 wires. The slices' table and control registers later moved into
+       the middle channel, in front of their tiles, and the channel's west
+       end was cleared of gates that belonged to no region.
+     - Global route of the top: 527 tracks over the routing reserve in
+       run 008, none at the first route of run 010, with the tightest area at
+       98% of what detailed routing can fill.
    * - 8
      - A leaf driving four RAM clock pins broke the clock slew limit.
      - minor
      - Each RAM clock pin gets its own buffer off the leaf.
-     - Sign-off clock-slew item and the clock-slew measurement on the final
-       top (not yet run).
+     - Sign-off clock-slew item on the final top, passed in runs 008 and
+       011.
    * - 9
      - T1's negatives reach +512, and the first decision word is complete only
        after survivor word 104 is read.

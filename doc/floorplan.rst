@@ -211,7 +211,7 @@ table builder's taps won no vote and belonged to no region. The first
 placement pushed them out of the west strip to the mouth of the first
 channel between tiles, and 527 tracks overflowed there and at the RAM edges.
 In run 010, 918 gates joined by their loads or drivers, and the first global
-route overflows by 1 track (run record 010). The slices' table and control
+route has no edge over the routing reserve (run record 010). The slices' table and control
 registers stand in the middle channel because the M5 straps' via stacks
 narrow the strips to 15 to 19 tracks per gcell row every 5.4 um, which the
 sample bus alone nearly fills.
@@ -396,7 +396,11 @@ Open items
   place stage repaired setup, the placed top met with +315 ps at SS with
   ideal clocks (runs table, run 004). A global route estimate of the same
   database read +151 ps, so the 500 um hops lose about 170 ps to real wires.
-* The global route of run 010 leaves 1 track over the adjusted capacity,
-  before and after repair, in the south strip at tile 9 where an M5 strap
-  column meets the tile's table and sample pins (run record 010).
-* No static drop has been analysed yet. No clock tree has been built.
+* After the repair on global routes, the route of run 010 has one edge one
+  track over the routing reserve, in the west strip by the north band, where
+  the repair placed hold buffers (run record 010). The strips are narrowest
+  where an M5 strap column meets a tile's table and sample pins, since the
+  column pitch of 65.232 um is 0.432 um more than twelve strap pitches.
+* The static drop and the clock tree of the final layout are in the run
+  records (run 011: VDD 1.31% and VSS 1.46% at the top, 516.3 ps insertion
+  and 41.0 ps skew).

@@ -26,3 +26,10 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,ut
 008,e848480,mlse_top,route,189.6,0,6.4,,0,,24575,68.4,008_top_signoff.rst
 008,e848480,mlse_top,signoff,183.4,0,6.6,,0,3480.6,,,008_top_signoff.rst
 008,e848480,mlse_tile,signoff,46.2,0,11.2,0,0,2616.1,18736,67.5,008_top_signoff.rst
+009,5782f0c,mlse_tile,eco (hold margin 7),63.6,0,7.2,0,0,,17853,,009_hold_and_eco.rst
+010,9b4a18f,mlse_top,global_route (first),99.5,0,-12.6,0,,,22552,,010_top_congestion.rst
+010,9b4a18f,mlse_top,global_route,121.5,0,7.7,0,,,22552,,010_top_congestion.rst
+011,9b4a18f,mlse_tile,eco,63.6,0,7.2,0,0,2542.5,17853,65.6,011_signoff.rst
+011,9b4a18f,mlse_top,eco,193.0,0,11.3,0,0,3244.2,23176,68.1,011_signoff.rst
+011,9b4a18f,mlse_tile,signoff,63.7,0,7.2,0,0,2542.5,17853,65.6,011_signoff.rst
+011,9b4a18f,mlse_top,signoff,192.9,0,11.4,0,0,3244.2,23176,68.1,011_signoff.rst

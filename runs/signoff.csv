@@ -1,28 +1,28 @@
 name,figure,value
 mlse_tile,bench_symbols_per_cycle,16
-mlse_tile,cell_area_um2,2616.07
+mlse_tile,cell_area_um2,2542.47
 mlse_tile,core_area_um2,3913.27
 mlse_tile,die_area_um2,4192.16
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,1
-mlse_tile,hold_slack_ns,0.0112
+mlse_tile,hold_slack_ns,0.007195
 mlse_tile,period_ns,1.136
-mlse_tile,power_mw,6.57269
-mlse_tile,setup_slack_ns,0.046174
+mlse_tile,power_mw,6.50571
+mlse_tile,setup_slack_ns,0.063682
 mlse_tile,synth_cells,14880
 mlse_tile,timed_endpoints,14491
-mlse_tile,wire_length_um,105437
+mlse_tile,wire_length_um,106071
 mlse_top,bench_symbols_per_cycle,16
-mlse_top,cell_area_um2,3480.64
+mlse_top,cell_area_um2,3244.17
 mlse_top,core_area_um2,148502
 mlse_top,die_area_um2,152067
 mlse_top,excepted_endpoints,2770
 mlse_top,exceptions,16
-mlse_top,hold_slack_ns,0.006563
+mlse_top,hold_slack_ns,0.011351
 mlse_top,max_delays_ns,11.136
 mlse_top,period_ns,1.136
-mlse_top,power_mw,273.091
-mlse_top,setup_slack_ns,0.183405
+mlse_top,power_mw,268.653
+mlse_top,setup_slack_ns,0.192883
 mlse_top,synth_cells,10545
 mlse_top,timed_endpoints,47848
-mlse_top,wire_length_um,1.07865e+06
+mlse_top,wire_length_um,721440
