@@ -1,5 +1,5 @@
 Run 009: why the flow and sign-off disagreed on hold, and the ECO stage
-======================================================================
+=======================================================================
 
 Run 007 raised the tile's hold margin from 10 to 15 ps to clear a 1.9 ps
 hold miss at FF on ``scan_in[0]``, where the route stage read +0.7 ps. That

@@ -1,5 +1,5 @@
 Run 010: global-route congestion of the top
-==========================================
+===========================================
 
 Run 008 signed off with 527 tracks on 499 gcell edges over the capacity that
 the 25% routing reserve leaves, none over the real tracks::
@@ -70,22 +70,22 @@ Fix
 Each step was judged on a global route of the clocked database (first
 route, before repair):
 
-==================================================  ============  =================
-Step                                                 Overflow      Where
-==================================================  ============  =================
-Run 008                                              542 on 513    channel, RAM edges
-Left-out gates join regions                          380 on 375    RAM edges only
-RAMs 3.456 um west (survivor pins the bound)         148 on 148    RAM edges, strips
-Band edge given to the strip (5.40 um)               109 on 109    strips, RAM edges
-Sample registers in the strip, west of the RAM edge  42 on 42      strips
-RAM step for the fewest turning wires (6.912 um)     7 on 7        strips
-Strip 5.94 um, middle channel 10.53 um               4 on 4        strips
-Table and control registers in the middle channel,   1 on 1        north strip
+======================================================  ============  ==================
+Step                                                    Overflow      Where
+======================================================  ============  ==================
+Run 008                                                 542 on 513    channel, RAM edges
+Left-out gates join regions                             380 on 375    RAM edges only
+RAMs 3.456 um west (survivor pins the bound)            148 on 148    RAM edges, strips
+Band edge given to the strip (5.40 um)                  109 on 109    strips, RAM edges
+Sample registers in the strip, west of the RAM edge     42 on 42      strips
+RAM step for the fewest turning wires (6.912 um)        7 on 7        strips
+Strip 5.94 um, middle channel 10.53 um                  4 on 4        strips
+Table and control registers in the middle channel,      1 on 1        north strip
 scan_in below tile 0, setup margin
-Setup margin sizing up only, hold margin 10 ps       1 on 1        south strip
-As landed: the ECO stage and the readings of run     none
+Setup margin sizing up only, hold margin 10 ps          1 on 1        south strip
+As landed: the ECO stage and the readings of run        none
 009, hold margin 5 ps, chains cut near scan_out
-==================================================  ============  =================
+======================================================  ============  ==================
 
 The rows with a setup margin sized the cells on placement estimates before
 the global route. In the landed flow the same repair runs on the global
