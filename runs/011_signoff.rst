@@ -20,6 +20,13 @@ Verdicts::
    SIGNOFF PASS mlse_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS mlse_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
 
+Both sign-off runs were then repeated on the same build, at commit 11bd67e
+(documents only after 9b4a18f), without ``--record``, so that the record
+item compared the figures with the committed ``runs/signoff.csv``::
+
+   SIGNOFF PASS mlse_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlse_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
 ECO stage
 ---------
 
