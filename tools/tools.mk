@@ -26,6 +26,15 @@ place_and_route = LEVEL=$(1) laypnr -exit -no_splash -no_init $(THREAD_OPTION) $
 # $(call extract,LEVEL,STAGE): build/LEVEL/STAGE.def to build/LEVEL/STAGE.spef
 extract = LEVEL=$(1) EXTRACT_STAGE=$(2) openroad -exit -no_splash -no_init $(THREAD_OPTION) flow/common/extract.tcl
 
+# VIEWS
+# The read-back of the hand-off views lists laypnr's warning that a constant
+# reaches a timing model's pin (scan_en, held at 0 in func, at the tiles and
+# the block) as a note, because the model's arcs hold for every value of it.
+define VIEW_CHECK_NOTES
+[WARNING STA-3793]
+endef
+export VIEW_CHECK_NOTES
+
 # EQUIVALENCE
 # Run in the real folder that holds the job, with the inputs in in/ below it.
 # $(call equivalence,FOLDER)
