@@ -7,7 +7,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci signoff clean tile tile-final top floorplan-check bitslice-check tools-check $(foreach level,mlse_tile mlse_top,$(foreach stage,synth floorplan place cts route eco timing gds check equiv early signoff,$(level)-$(stage))) mlse_tile-abstract mlse_tile-views mlse_top-power-sources mlse_top-power-check images
+.PHONY: FORCE all ci signoff clean tile tile-final top floorplan-check bitslice-check tools-check $(foreach level,mlse_tile mlse_top,$(foreach stage,synth floorplan place cts route eco timing gds check equiv early signoff,$(level)-$(stage))) mlse_tile-abstract mlse_tile-views views views-files mlse_top-power-sources mlse_top-power-check images
 
 LEVELS := mlse_tile mlse_top
 .DEFAULT_GOAL := all
@@ -195,6 +195,76 @@ mlse_tile-views:
 # their Liberty even where the layout of the stage before is unchanged.
 build/mlse_top/floorplan.hash build/mlse_top/place.hash build/mlse_top/cts.hash build/mlse_top/route.hash build/mlse_top/eco.hash build/mlse_top/timing.hash: $(TILE_VIEWS)
 
+# TIMING MODEL AND ABSTRACT OF THE TOP
+# Written like the tile's, a corner a session, for the chip team.
+TOP_MODEL := build/mlse_top/mlse_top.lef $(foreach corner,SS FF TT,build/mlse_top/mlse_top_$(corner).lib)
+build/mlse_top/abstract.hash: build/mlse_top/final.odb build/mlse_top/final.spef $(COMMON) flow/common/final.tcl constraints/mlse_top.sdc $(TILE_VIEWS) FORCE
+	$(call input_hash,$(call place_and_route,mlse_top,flow/common/final.tcl))
+
+$(TOP_MODEL) &: build/mlse_top/abstract.hash
+	for corner in SS FF TT; do \
+	    $(call logged,build/mlse_top/abstract_$$corner.log,VIEW_CORNER=$$corner $(call place_and_route,mlse_top,flow/common/final.tcl)); \
+	done
+
+# HAND-OFF VIEWS
+# make views collects both levels' views in build/views and reads them back
+# there. The constraints of each mode and the netlists come from the final
+# layout, and the GDS, the SPEF, the abstracts and the timing models are
+# those of the builds above.
+VIEW_DIR := build/views
+define view_rules
+build/$(1)/handoff.hash: build/$(1)/final.odb build/$(1)/final.spef $(COMMON) flow/common/views.tcl constraints/$(1).sdc FORCE
+	$$(call input_hash,$$(call place_and_route,$(1),flow/common/views.tcl))
+
+build/$(1)/$(1).v build/$(1)/$(1)_physical.v build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc &: build/$(1)/handoff.hash
+	for mode in func shift; do \
+	    $$(call logged,build/$(1)/handoff_$$$$mode.log,TIMING_MODE=$$$$mode $$(call place_and_route,$(1),flow/common/views.tcl)); \
+	done
+
+$(1)_VIEWS := $$(addprefix $(VIEW_DIR)/$(1),.gds .spef .lef _SS.lib _TT.lib _FF.lib .v _physical.v _func.sdc _shift.sdc)
+$(VIEW_DIR)/$(1).gds: build/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEW_DIR)/$(1).spef: build/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$$(filter-out %.gds %.spef,$$($(1)_VIEWS)): $(VIEW_DIR)/%: build/$(1)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+build/mlse_top/handoff.hash: $(TILE_VIEWS)
+
+# Every view is read back in sessions that see only build/views. The check
+# fails on a missing view, a read error, an unconstrained port or endpoint,
+# and a timing model whose port slacks stray from the netlist's.
+VIEW_CHECK := flow/common/views_check.tcl scripts/views_check.py tools/tools.mk
+$(VIEW_DIR)/check.rpt: $(mlse_tile_VIEWS) $(mlse_top_VIEWS) $(VIEW_CHECK) flow/common/platform.tcl
+	rm -rf $(VIEW_DIR)/check $@
+	mkdir -p $(VIEW_DIR)/check
+	for level in $(LEVELS); do \
+	    python3 scripts/views_check.py wrapper $(VIEW_DIR)/$$level.v $(VIEW_DIR)/check/$${level}_wrapper.v; \
+	    $(call views_session,$${level},physical,SS); \
+	    for corner in SS TT FF; do \
+	        for mode in func shift; do $(call views_session,$${level},$${mode},$${corner}); done; \
+	        python3 scripts/views_check.py convert $(VIEW_DIR)/$${level}_func.sdc $(VIEW_DIR)/check/$${level}_func_$$corner.tsv \
+	            $(VIEW_DIR)/check/$${level}_explicit_$$corner.sdc $(VIEW_DIR)/check/$${level}_model_$$corner.sdc; \
+	        $(call views_session,$${level},explicit,$${corner}); \
+	        $(call views_session,$${level},model,$${corner}); \
+	    done; \
+	done
+	$(PYTHON_EXE) scripts/views_check.py report $(VIEW_DIR) $(foreach level,$(LEVELS),build/$(level)/final.def) > $@.new \
+	    || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# $(call views_session,LEVEL,KIND,CORNER)
+views_session = $(call logged,$(VIEW_DIR)/check/$(1)_$(2)_$(3).log,CHECK_KIND=$(2) VIEW_CORNER=$(3) $(call place_and_route,$(1),flow/common/views_check.tcl))
+
+views-files: $(VIEW_DIR)/check.rpt
+views:
+	$(MAKE) TILE_VIEWS_FROM=final views-files
+
 # POWER SOURCES OF THE TOP
 # The grid script writes the bump feed points. They are kept at the end of the
 # top's sign-off configuration, below the marker line, because CI reads that
@@ -234,7 +304,19 @@ doc/images/mlse_top_congestion_after.png: build/mlse_top/congestion.rpt build/ml
 	    $(PYTHON_EXE) scripts/congestion_map.py > build/mlse_top/congestion_image.log 2>&1 \
 	    || { tail -20 build/mlse_top/congestion_image.log; exit 1; }
 
-images: doc/images/mlse_tile.png doc/images/mlse_top.png doc/images/mlse_top_congestion_after.png
+# The overview in the README is drawn from the top's final DEF, as boxes for
+# the tiles and RAMs and a mark for each of the top's own cells.
+doc/images/mlse_top_overview.png: build/mlse_top/final.def scripts/overview_image.py
+	QT_QPA_PLATFORM=offscreen OVERVIEW_DEF=$< OVERVIEW_LEFS="$(PLATFORM_LEFS) $(mlse_top_LEFS)" \
+	    OVERVIEW_PNG=$@ OVERVIEW_WIDTH=1200 \
+	    $(PYTHON_EXE) scripts/overview_image.py > build/mlse_top/overview_image.log 2>&1 \
+	    || { tail -20 build/mlse_top/overview_image.log; exit 1; }
+
+# PIN MAP
+doc/pin_map.rst: build/mlse_top/final.def scripts/pin_map.py
+	python3 scripts/pin_map.py $< $@
+
+images: doc/images/mlse_tile.png doc/images/mlse_top.png doc/images/mlse_top_congestion_after.png doc/images/mlse_top_overview.png
 
 # GROUPS
 all: tile top
@@ -257,4 +339,4 @@ signoff:
 	$(MAKE) checks
 
 clean:
-	rm -rf build/mlse_tile build/mlse_top
+	rm -rf build/mlse_tile build/mlse_top build/views

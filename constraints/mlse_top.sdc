@@ -33,7 +33,11 @@ set_timing_derate -early 0.90 -cell_delay $rams
 set_timing_derate -late 1.10 -cell_delay $rams
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without drivers, because the clock port's
+# driver would otherwise be counted into every arc of the model.
+if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # SCAN
