@@ -43,11 +43,13 @@ Physical integration
 
 - The clock enters at the southwest corner, beside the chip's divider.
 - Samples enter on the west edge, decisions leave on the east edge, and the
-  register port is on the north edge. Scan ports are on the south edge.
+  register port is on the north edge. Scan ports are on the south edge. The
+  pin map of ``mlse_top`` gives every port group with its edge, layer, span
+  and pitch, and the supply straps.
 - The block routes signals up to M7. M8 and M9 carry only the power mesh,
   which the chip's bump array feeds. The block must be placed so that the
   chip's VDD bumps fall at (15.492, 24.255) um plus multiples of 50 um from its
   origin and the VSS bumps 25 um further in x and y, where its M9 straps
-  stand. The drop of 1.48% (VDD) and 1.37% (VSS) in run 008 assumes that.
+  stand. The drop of 1.31% (VDD) and 1.46% (VSS) in run 011 assumes that.
 - The static IR drop limit of 3% is shared as 2% in the top and 1% in each
   tile, so the chip's grid above the block must not add to it.
