@@ -32,29 +32,37 @@ Checks
        inversions.
      - Scan chains of both levels
      - ``make check-scan-mlse_tile``, ``make check-scan-mlse_top``
-     - PASS on the placed netlists at 9f33516: tile 8 chains of 338 to 339
-       flops, top 9 chains of 770 to 5907 flops
+     - PASS on the routed netlists in run 012 (c6ac2f7): tile 8 chains of
+       344 to 345 flops, top 9 chains of 770 to 6009 flops
    * - Four-state reset
      - From an all-X start and 100 ns of reset, no control output is X or Z
        at a clock edge, and data outputs are known whenever their valid is
        high.
      - Resets in the interface specification
      - ``make check-xprop-mlse_tile``, ``make check-xprop-mlse_top``
-     - PASS on the synthesized netlists at 9f33516: tile 833 cycles, top 1091
-       core cycles, no unknown sample, every decision beat out
+     - PASS on the synthesized netlists in run 012 (c6ac2f7): tile 879
+       cycles, top 1135 core cycles, no unknown sample, every decision beat
+       out
    * - Flat timing
      - Setup and hold of the top with all 16 tiles linked from their netlist
        and parasitics, in func and shift, at SS and FF.
      - Clock, port and scan shift timing across the tile boundary
      - ``make check-flat-timing``
-     - Not run: the routed netlists and SPEF do not exist yet
+     - PASS in run 012 (c6ac2f7): func setup +63.6 ps at SS, hold +7.2 ps at
+       FF
+   * - Clock tree
+     - Insertion and skew at SS over every flop of the top and of the 16
+       tiles, the tiles' flops from their slow view at each clock pin's slew.
+     - At most 595 ps insertion and 100 ps skew
+     - ``make check-clock``
+     - PASS in run 012 (c6ac2f7): 516.3 ps, 41.0 ps
    * - Targets
      - SLVT share of each level, tile utilization, IR drop of top and tile
        added per rail.
      - Vt mix, floorplan, IR drop
      - ``make check-targets-mlse_tile``, ``make check-targets-mlse_top``
-     - Tile PASS on the placed DEF at 9f33516 (SLVT 0%, utilization 58.00%).
-       Top SLVT 0% on the placed DEF, IR not run
+     - PASS in run 012 (c6ac2f7): tile SLVT 6.2%, utilization 58.05%; top
+       SLVT 0.4%, IR VDD 1.57% and VSS 1.74% with the tile's share
    * - Floorplan
      - Utilization, outline, channels, pin sides, layers, orientations and
        chains.
@@ -71,6 +79,14 @@ Checks
      - Constraints
      - ``make mlse_tile-check``
      - See the runs table
+   * - Hand-off views
+     - Every view of both levels read back from ``build/views`` alone: GDS
+       against the abstract, the physical netlist against the DEF, netlist,
+       SPEF and SDC timed in both modes at SS, TT and FF, and each timing
+       model against its netlist at the ports (at most 5 ps apart).
+     - Hand-off views
+     - ``make views``
+     - PASS in run 012 (c6ac2f7), models within 2 ps of their netlists
 
 Inputs
 ------
@@ -136,3 +152,10 @@ Each check was seen to fail on a bad input:
   SPEF is read by path and both modes and corners are reported.
 * Targets: a tile DEF with four common cells renamed to SLVT gave 51.1%, and a
   tile report with 1.4% on VDD failed the tile's share.
+* Clock tree: a copy of the top's clock-tree database with the 15 buffers
+  of one tap's tree removed gave 708.1 ps insertion and 305.7 ps skew
+  (run 005).
+* Hand-off views: the tile's func SDC without the budgets of ``dec_data[0]``
+  and ``smp_data[5]`` failed on two ports without delays and two
+  unconstrained endpoints, and the tile's FF model read as its SS model
+  failed with a port 158 ps from the netlist's slack.

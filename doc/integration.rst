@@ -2,31 +2,273 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``mlse_top`` between the
-frequency-domain combiner and the demapper. The ports and the register map
-are in the interface specification.
+frequency-domain combiner and the demapper. The block is 555.984 x 273.510 um
+and holds 16 hardened ``mlse_tile`` blocks and 32 RAMs. The ports and the
+register map are in the interface specification, and every pin's place is in
+the pin map. Figures here come from the release 1.0 build (run 012 in
+``runs/``), unless a line names another run. Figures that rest on the RAMs'
+typical-only models or on the tile's timing model are estimates, and are
+marked so.
 
-Bring-up
---------
+Hand-off views
+--------------
 
-We expect software to bring the block up as follows:
+``make views`` writes the views of both levels into ``build/views``, from the
+final databases of the build in the same checkout, and then reads them back
+there (below). Nothing in the folder names a file outside it, except the
+ASAP7 libraries and the RAMs' LEF and Liberty.
+
+=============================  ==============================================
+File                           Contents
+=============================  ==============================================
+``LEVEL.gds``                  Layout, with the standard cells as instances;
+                               the top holds the tile's cell, and the RAMs as
+                               empty cells
+``LEVEL.lef``                  Abstract: pins, and obstructions over every
+                               layer that the level uses
+``LEVEL_SS.lib``, ``_TT``,     Timing model at each corner, each written in a
+``_FF``                        session with that corner alone and without
+                               drivers on the ports
+``LEVEL.v``                    Gate netlist without filler and tap cells, for
+                               timing
+``LEVEL_physical.v``           Gate netlist with filler and tap cells and the
+                               supply connections
+``LEVEL.spef``                 Parasitics of the final layout
+``LEVEL_func.sdc``,            Constraints of each mode, with every value
+``LEVEL_shift.sdc``            written out and no file sourced
+``check.rpt``                  The read-back report
+=============================  ==============================================
+
+``LEVEL`` is ``mlse_tile`` or ``mlse_top``. The kit's extraction rules have
+one corner, so one SPEF serves SS, TT and FF, as it does at sign-off.
+
+The timing models carry no derate. The block was signed off with 5% OCV
+(0.95 early, 1.05 late) on every cell and net, the tile's model included, and
+the chip's timing should apply the same to ``mlse_top``'s model. The
+constraints name the driver ``BUFx4_ASAP7_75t_R`` by cell only, so they read
+at any corner.
+
+The port budgets in the SDC count from the clock's arrival at one reference
+register of each clock (``-reference_pin``), chosen where the arrival lies
+nearest the tree's mean at all three corners. Sign-off chooses that register
+one corner at a time, and the two choices share different lengths of tree
+with the registers that launch the outputs. With the hand-off SDC the
+outputs' slacks therefore read up to 41 ps lower than sign-off's, never
+higher (``check.rpt``).
+
+Read-back
+---------
+
+The read-back runs in sessions that see only ``build/views`` and the kit. It
+holds each GDS's top cell to its abstract's size, counts the physical
+netlist's instances against the final DEF, and times each level's netlist
+with its SPEF and SDC at SS, TT and FF in both modes. It fails on a missing
+or empty view, a read error, a port or endpoint without constraints, and a
+negative slack. Each timing model is then timed at its ports in a wrapper,
+with the reference arrivals of the netlist written into the budgets and the
+same derates, and compared with the netlist under the same constraints.
+
+=========  ======  =====================  =====================
+Level      Corner  Model less netlist,    Model less netlist,
+                   setup (worst port)     hold (worst port)
+=========  ======  =====================  =====================
+mlse_tile  SS      -1.11 ps               -0.67 ps
+mlse_tile  TT      -0.99 ps               -0.81 ps
+mlse_tile  FF      -0.92 ps               -0.77 ps
+mlse_top   SS      -1.74 ps               +0.95 ps
+mlse_top   TT      -1.91 ps               +1.62 ps
+mlse_top   FF      -1.68 ps               +1.42 ps
+=========  ======  =====================  =====================
+
+The check fails above 5 ps. Ports whose paths carry a timing exception
+(``rst_n``, ``reg_rst_n``, ``scan_en`` and ``scan_in[7:0]`` at the top) are
+left out, since no exception reaches a model's arcs.
+
+Against sign-off's own timing the top's model reads its outputs 7 to 35 ps
+lower, from the choice of reference register above. Sign-off lists the worst
+path of each endpoint, which gives no figure for an input port, so the
+inputs are compared with the netlist only. The written-in arrivals reproduce
+the inputs' slack exactly.
+
+The check was seen to fail with the budgets of two ports taken out of the
+tile's SDC (two ports without delays and two unconstrained endpoints) and
+with the tile's FF model in place of its SS model (model slack 158 ps from
+the netlist's).
+
+Pins
+----
+
+``mlse_top`` routes signals on M2 to M7. M8 and M9 carry only the power
+mesh. The pin map gives every port group with its span and pitch.
+
+=====  ============================================  ======
+Edge   Ports                                         Layers
+=====  ============================================  ======
+West   ``clk`` and ``rst_n`` at the south end, then  M6, M4
+       ``smp_data[255:128]`` (stream 1),
+       ``smp_valid``, ``smp_start`` and
+       ``smp_data[127:0]`` (stream 0)
+North  The register port at the west end             M5
+East   ``dec_valid``, ``dec_start``,                 M4
+       ``dec_data[15:0]``, at mid-height
+South  ``scan_en`` and ``scan_in`` in the west,      M5
+       ``scan_out`` in the east
+=====  ============================================  ======
+
+Clock
+-----
+
+The clock enters on M6 at the southwest corner (``clk`` at y = 3.088 um),
+beside the chip's divider. The block's own tree takes it to every flop, RAM
+and tile. The chip's tree must deliver ``clk`` to the block's pin early by
+the insertion below, so that the block's flops stand level with the
+combiner's and the demapper's.
+
+Arrivals from the ``clk`` pin, midway between early and late with the 5% OCV,
+at the rising edge:
+
+======  ==============  ==============  ==============  ==============
+Corner  Top's flops     RAM clock pins  Tiles' clock    Tiles' flops
+                                        pins
+======  ==============  ==============  ==============  ==============
+SS      468 to 507 ps   381 to 395 ps   374 to 387 ps   493 to 520 ps
+TT      365 to 406 ps   310 to 323 ps   299 to 312 ps   388 to 413 ps
+FF      304 to 345 ps   267 to 279 ps   255 to 267 ps   328 to 352 ps
+======  ==============  ==============  ==============  ==============
+
+A tile's flops are its clock pin's arrival plus the tile's own tree (119 to
+133 ps at SS), read from the tile's netlist at its pin's slew. The RAM clock
+pins join the tree at the tiles' pin arrival, so that read data launch early
+and the RAMs keep their 50 ps hold.
+The flat clock report (run 012) gives 516.3 ps insertion and 41.0 ps skew at
+SS over every flop of both levels, against 595 ps and 100 ps. ``reg_clk``
+enters on M5 at the north edge and reaches its 770 flops at 179 to 199 ps
+(SS), 127 to 143 ps (TT) and 97 to 113 ps (FF).
+
+Port budgets
+------------
+
+Each budget counts from the block's clock arrival at its reference register
+(SS 482 ps, TT 381 ps, FF 321 ps on ``clk``, and 190, 136 and 106 ps on
+``reg_clk``), so that it follows the block's tree. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and outputs load 10 fF.
+
+=============================  =======  ========================  ======
+Ports                          Clock    Delay outside the block   Hold
+=============================  =======  ========================  ======
+``smp_*`` in                   clk      510 ps                    0
+``dec_*`` out                  clk      455 ps                    0
+``reg_*`` in and out           reg_clk  4,000 ps                  0
+``scan_in[7:0]``, ``scan_en``  clk      0.6 of the period         0
+``scan_out[7:0]``              clk      0.4 of the period         0
+``scan_in[8]``                 reg_clk  0.6 of the period         0
+``scan_out[8]``                reg_clk  0.4 of the period         0
+=============================  =======  ========================  ======
+
+``rst_n`` and ``reg_rst_n`` are asynchronous. Only the wire from each pin to
+its synchronizer's first stage is bounded, to one core cycle, with no hold
+check. In functional mode ``scan_en`` is held at 0 and ``scan_in`` reaches no
+register.
+
+Reset and bring-up
+------------------
+
+Both resets are active low and are synchronized inside the block.
 
 1. Hold ``rst_n`` and ``reg_rst_n`` low for at least 100 ns with both clocks
-   running, then release them in either order.
-2. Write the 14 tap registers and write 1 to COMMIT.
+   running, then release them in either order. The 100 ns cover the reset
+   synchronizers, the per-tile reset pipeline and the crossing of the core's
+   reset state to the register side.
+2. Write the 14 tap registers and write 1 to COMMIT. Requests are taken from
+   the third rising edge of ``reg_clk`` after ``reg_rst_n`` rises.
 3. Poll STATUS until bit 0 (commit pending) is low and bit 2 (tables valid)
    is high. EPOCH reads 1 within 200 ns after that.
-4. Start the sample stream. Blocks that start before step 3 completes are
-   discarded and counted in BLOCKS_DROPPED.
+4. Start the sample stream. A beat is accepted from the eighth rising edge
+   of ``clk`` after ``rst_n`` rises, and blocks that start before step 3
+   completes are discarded and counted in BLOCKS_DROPPED.
 
 New taps are written and committed the same way while traffic runs. Each
-block is decoded whole with the old or the new set.
+block is decoded whole with the old or the new set. After a core reset
+alone, the block restores the tables from the latest commit by itself. After
+a register-port reset, software must commit again, because the record of the
+commit is cleared with the port.
 
-After a core reset alone, the block restores the tables from the latest
-commit by itself. After a register-port reset, software must commit again,
-because the record of the commit is cleared with the port.
+Scan
+----
 
-Items to confirm at integration
--------------------------------
+There are nine chains, stitched after the first placement. The scan flops
+have only an inverted output, so a chain may invert. A chain passes from a
+tile's clock, which is later, only into top flops on earlier branches, so no
+lockup latch is needed.
+
+=====  ==================================  =======  ======  =====================================
+Chain  Ports                               Clock    Flops   Runs through
+=====  ==================================  =======  ======  =====================================
+0-6    ``scan_in[c]`` to ``scan_out[c]``   clk      5,992   chain ``c`` of tiles 0 to 15, then
+                                                            the top's own flops of chain ``c``
+7      ``scan_in[7]`` to ``scan_out[7]``   clk      6,009   as chains 0 to 6
+8      ``scan_in[8]`` to ``scan_out[8]``   reg_clk  770     the register port's flops
+=====  ==================================  =======  ======  =====================================
+
+``scan_en`` is one port for all chains and drives the scan flops' enables
+and the clock gates' test enables. The scan ports are on the south edge.
+
+In scan shift both clocks run at 100 MHz, so a load takes 60.1 us.
+``scan_en`` must be set before the shift clocks start and held while they
+run, and must be 0 in functional operation. It is timed on ``clk`` and
+reaches the ``reg_clk`` flops with one ``reg_clk`` cycle of bound. The
+project's shift simulation (``make checks``) shifts a pattern through every
+chain of the routed netlist.
+
+Power
+-----
+
+The block runs on one supply, VDD and VSS, fed from the chip's bump array
+through M9. Its M9 straps expect the VDD bumps at (15.492, 24.255) um plus
+multiples of 50 um in x and y from the block's origin, and the VSS bumps
+25 um further in both. Four straps of each rail, 1.6 um wide and 4 um
+apart, stand under each bump column.
+
+======================  ===========================================  =========
+Figure                  Value                                        Source
+======================  ===========================================  =========
+Power at TT, workload   268.7 mW: the top's own cells 12.2 mW, the   run 012
+                        16 tiles 104.1 mW, the RAMs 152.4 mW
+                        (estimate)
+Tile alone at TT        6.5 mW with the tile's own workload          run 012
+Static IR drop, top     VDD 1.31%, VSS 1.46% of the 2% share         run 012
+Static IR drop, tile    0.28% of the 1% share                        run 012
+======================  ===========================================  =========
+
+The static drop limit of 3% is shared as 2% in the top and 1% in each tile,
+so the chip's grid above the block must not add to it. Each tile counts
+with the power of the tile's own run. The RAMs' figure is the sum of what
+their typical Liberty gives at the workload's activity (80.4 mW) and a
+configured 3.0 mW for each sample RAM and 1.5 mW for each survivor RAM
+(72.0 mW), which the sign-off configuration adds on top. It is an estimate,
+and likely high by up to the 72.0 mW, and so is the RAMs' part of the drop.
+
+RAM views
+---------
+
+The RAMs are ``fakeram7_64x256`` (sample) and ``fakeram7_256x32``
+(survivor). Their Liberty has one typical view, which stands for every
+corner with a wider derate (0.90 early, 1.10 late), and their layout is an
+empty cell with LEF pins. The following are estimates until real views
+arrive:
+
+- Timing into and out of the RAMs at SS and FF, and the hold buffers on
+  their inputs.
+- The RAMs' share of power and IR drop.
+- DRC and LVS inside the RAMs, which sign-off takes as black boxes.
+
+With real views, the top must be routed again from the clock tree on (the
+RAM clock buffers and the hold repair depend on the RAMs' pin timing), then
+extracted, signed off and its views written again. The tile holds no RAM and
+does not change.
+
+Items to confirm
+----------------
 
 - The guard sequence. The block assumes the 64-symbol guard given in the
   specification ("Blocks and symbols"), as seen after derotation, the same for
@@ -37,19 +279,3 @@ Items to confirm at integration
   convention inverts every bit.
 - The sample format. Stream 0 is in ``smp_data[127:0]``, sample ``j`` of a
   stream in bits ``16j + 15 : 16j``, I in the low byte, sample 0 earliest.
-
-Physical integration
---------------------
-
-- The clock enters at the southwest corner, beside the chip's divider.
-- Samples enter on the west edge, decisions leave on the east edge, and the
-  register port is on the north edge. Scan ports are on the south edge. The
-  pin map of ``mlse_top`` gives every port group with its edge, layer, span
-  and pitch, and the supply straps.
-- The block routes signals up to M7. M8 and M9 carry only the power mesh,
-  which the chip's bump array feeds. The block must be placed so that the
-  chip's VDD bumps fall at (15.492, 24.255) um plus multiples of 50 um from its
-  origin and the VSS bumps 25 um further in x and y, where its M9 straps
-  stand. The drop of 1.31% (VDD) and 1.46% (VSS) in run 011 assumes that.
-- The static IR drop limit of 3% is shared as 2% in the top and 1% in each
-  tile, so the chip's grid above the block must not add to it.

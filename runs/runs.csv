@@ -33,3 +33,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,ut
 011,9b4a18f,mlse_top,eco,193.0,0,11.3,0,0,3244.2,23176,68.1,011_signoff.rst
 011,9b4a18f,mlse_tile,signoff,63.7,0,7.2,0,0,2542.5,17853,65.6,011_signoff.rst
 011,9b4a18f,mlse_top,signoff,192.9,0,11.4,0,0,3244.2,23176,68.1,011_signoff.rst
+012,c6ac2f7,mlse_tile,eco,63.6,0,7.2,0,0,2542.5,17853,65.6,012_release.rst
+012,c6ac2f7,mlse_top,eco,193.0,0,11.3,0,0,3244.2,23176,68.1,012_release.rst
+012,c6ac2f7,mlse_tile,signoff,63.7,0,7.2,0,0,2542.5,17853,65.6,012_release.rst
+012,c6ac2f7,mlse_top,signoff,192.9,0,11.4,0,0,3244.2,23176,68.1,012_release.rst

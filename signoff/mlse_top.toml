@@ -111,6 +111,9 @@ fails = "bench"
 patch = "tests/faults/status_bit1.patch"
 fails = "bench"
 
+# The table below is written by make mlse_top-power-sources from the feed
+# points that the top's grid script puts under each bump pad, and make
+# mlse_top-power-check fails when the two differ. It is not edited by hand.
 # POWER SOURCES
 [power]
 sources.VDD = [
