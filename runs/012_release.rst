@@ -23,6 +23,13 @@ Verdicts::
    SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS mlse_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
+Both release runs were repeated on the same build at commit c120fa0, which
+adds documents, run records and a comment in the top's sign-off
+configuration to c6ac2f7, with the same verdicts::
+
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlse_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
 The release bars leave nothing open: signoff/pending is empty, the lock item
 compared the limits files with the locked copy and passed, and the record
 item held the figures to ``runs/signoff.csv`` from run 011 and passed, so
