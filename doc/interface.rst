@@ -71,7 +71,7 @@ Decision output
 Each accepted block gives 448 decisions, symbols 0 to 447 of its stream (the
 guard is removed), as 28 beats of 16 bits. Beat ``m`` holds symbols ``16m`` to
 ``16m + 15``, symbol ``16m`` in bit 0. A decision bit of 1 is symbol +1, and 0
-is symbol -1. The 28 beats of a block are on consecutive cycles, and
+is symbol -1, while DEC_CONTROL.INVERT is 0 (see Decision polarity). The 28 beats of a block are on consecutive cycles, and
 ``dec_start`` is high on the first. Blocks leave in the order in which they
 closed at the input, the stream 0 block of a pair before its stream 1 block.
 Between blocks ``dec_valid`` may be low for any number of cycles, including
@@ -111,10 +111,13 @@ Address  Name               Access  Contents
 0x13     BLOCKS_SHORT       R       Accepted blocks cut short by a start
 0x14     BEATS_STRAY        R       Beats outside a block
 0x15     BLOCKS_DROPPED     R       Blocks discarded because the tables were invalid
+0x16     DEC_CONTROL        RW      Bit 0 INVERT: 1 inverts every decision bit; other bits
+                                    read 0 and ignore a write
 =======  =================  ======  ======================================================
 
-The tap registers are cleared by ``reg_rst_n``. The counters saturate at
-0xFFFF and are cleared by ``rst_n``.
+The tap registers and DEC_CONTROL are cleared by ``reg_rst_n``. The counters
+saturate at 0xFFFF and are cleared by ``rst_n``. DEC_CONTROL exists from
+release 1.1 on. In release 1.0 address 0x16 is unlisted.
 
 Table updates
 -------------
@@ -154,6 +157,55 @@ Rebuild while blocks are in flight             Each block uses the old or the ne
                                                by the rule above
 Blocks before the first rebuild after a        Discarded and counted in BLOCKS_DROPPED
 core reset completes
+=============================================  ==============================================
+
+Decision polarity
+-----------------
+
+With INVERT at 0, its reset value, a decision bit of 1 is symbol +1 as in the
+decision output above, and the block behaves exactly as release 1.0. With
+INVERT at 1, a decision bit of 1 is symbol -1. A read of DEC_CONTROL returns
+the value last written, or 0 after a register-port reset, and not the
+polarity that the core applies at that moment.
+
+Every block leaves with one polarity on all of its 28 beats. The polarity of a
+block is the setting in force when its first beat leaves. A new setting takes
+effect at the rising edge of ``reg_clk`` at which the write's ``reg_ack``
+rises, and reaches the decisions as follows.
+
+==============================================  ==========================================
+First beat of a block (``dec_start`` high)      Polarity of the block
+==============================================  ==========================================
+At a ``clk`` edge before the write's            The old setting
+acknowledge edge
+At a ``clk`` edge 10 ns or more after it        The new setting
+In between                                      Either, the same on all 28 beats
+==============================================  ==========================================
+
+Blocks are at least 28 cycles apart, so at most one block falls in between.
+Writes of the same value change nothing. ``dec_data`` stays 0 while
+``dec_valid`` is low, whatever the setting.
+
+=============================================  ==============================================
+Case                                           Outcome
+=============================================  ==============================================
+Write during a block's beats                   The block keeps the polarity of its first beat;
+                                               the rule above applies from its next block on
+Core reset alone                               INVERT is kept. The blocks in flight are
+                                               aborted, and every block accepted after the
+                                               reset leaves with the setting in force then
+Write while the core is in reset               Taken as usual; it applies to the blocks
+                                               after the reset
+Register-port reset alone                      INVERT returns to 0 as if 0 were written 40 ns
+                                               after ``reg_rst_n`` falls, so blocks whose
+                                               first beat leaves 50 ns or more after the fall
+                                               have the reset polarity, and blocks that left
+                                               before the fall keep the old one. Blocks keep
+                                               decoding through the reset
+Register-port reset between a write and the    The reset counts as the later change, so that
+first block that uses it                       block has the reset polarity once 50 ns have
+                                               passed since ``reg_rst_n`` fell
+Both resets together                           As a core reset, with INVERT at 0
 =============================================  ==============================================
 
 Status
@@ -196,12 +248,12 @@ Core reset, ``rst_n``
    invalid (bit 2 low). Once the core is out of reset, if a commit has been
    made since the last register-port reset, the register side requests a
    rebuild by itself from the taps of the latest commit. Until that rebuild
-   completes, blocks are discarded and counted. The tap registers and the
-   register port are not affected.
+   completes, blocks are discarded and counted. The tap registers,
+   DEC_CONTROL and the register port are not affected.
 
 Register-port reset, ``reg_rst_n``
-   Clears the tap registers, the waiting commit and the record that a commit
-   was made, and ends the register side of any handshake. It does not disturb
+   Clears the tap registers, DEC_CONTROL, the waiting commit and the record
+   that a commit was made, and ends the register side of any handshake. It does not disturb
    the core: blocks keep decoding with the current tables, and a rebuild in
    flight completes from the holding copy, which no reset clears. No request
    is acknowledged while the port is in reset. Counting the first rising edge

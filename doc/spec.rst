@@ -250,12 +250,18 @@ Output sequencer
    ``dec_ready`` at the sequencer to the first beat at the port, and every
    block of a stream the same latency. The tiles' outputs are collected by a
    pipelined OR along the central channel and registered at the east edge.
+   The sequencer also applies the decision polarity (release 1.1). It takes
+   DEC_CONTROL.INVERT from the register port through a two-flop
+   synchronizer of its own, holds the synchronized value from a block's
+   first beat to its last, and inverts the block's data bits as they enter
+   the output register. Bits of a cycle without a beat are never inverted.
 
 Register port and crossings
    As in the interface specification. Taps cross into the core by a holding
    copy and a four-phase request and acknowledge. Status crosses back as a
    snapshot under a second four-phase handshake. The core's reset state and
-   table state cross as synchronized levels. No other signal crosses.
+   table state cross as synchronized levels, and so does the decision
+   polarity into the output sequencer. No other signal crosses.
 
 Resets
    Each reset is synchronized in its own domain and acts synchronously. The
