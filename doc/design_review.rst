@@ -223,3 +223,92 @@ the row says so.
      - minor
      - Sentence corrected. The present core is 3,885 um2, ratio 2.041.
      - Floorplan check in CI (ratio 1.9 to 2.1).
+
+Review of the decision-polarity change (release 1.1)
+----------------------------------------------------
+
+Release 1.1 adds DEC_CONTROL.INVERT and its crossing into the core. The
+specification change was reviewed from the change and the interface
+specification alone, before the RTL was written. Every fault below was fixed
+in the interface specification ("Decision polarity"). The RTL was then
+written to that text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - INVERT at 1, ``reg_rst_n`` falls just before a ``reg_clk`` edge. The
+       synchronized reset clears the field 20 to 30 ns after the fall, so a
+       block 28 ns after the fall could already have polarity 0, where the
+       text ("as if 0 were written 40 ns after the fall") required the old
+       one. The 50 ns span could also hold two first beats.
+     - medium
+     - The reset is stated in ``reg_clk`` edges (DEC_CONTROL is 0 from edge
+       3). Blocks before the fall keep the old setting, blocks from 10 ns
+       after edge 3 have 0, and blocks in between have either, whole and
+       monotonic.
+     - Testbench run ``polarity_reset``.
+   * - 21
+     - A write taken just after ``reg_rst_n`` falls: the text did not say
+       whether it is acknowledged, takes effect, or which value a read then
+       returns.
+     - medium
+     - A transfer taken at edge 1 completes and takes effect, no request
+       taken later is acknowledged.
+     - Testbench run ``polarity_reset``.
+   * - 22
+     - Writes of 1 and then 0 at the fastest rate, a block 3 ns after the
+       second: "the setting in force when its first beat leaves" said 0, the
+       table allowed either.
+     - low
+     - The sentence was replaced by the table's rule.
+     - Testbench run ``polarity``.
+   * - 23
+     - A write of 1 after a register-port reset or after both resets: "blocks
+       after the reset have polarity 0" had no end and contradicted the
+       write rule.
+     - low
+     - Both reset rows end at the next write.
+     - Testbench run ``polarity_reset``.
+   * - 24
+     - Release 1.0 software that writes 0xFFFF to every address, as the rule
+       for unlisted addresses allowed, inverts the decisions of release 1.1.
+     - medium
+     - The interface specification states the incompatibility and reserves
+       unlisted addresses for writes of 0.
+     - Document change only. The testbench's sweep of unlisted addresses
+       leaves 0x16 out and checks DEC_CONTROL on its own (run ``registers``).
+   * - 25
+     - A write of 0xFFFF and a read: "returns the value last written" meant
+       0xFFFF, the register table 0x0001.
+     - low
+     - A read returns INVERT in bit 0 and 0 elsewhere.
+     - Testbench run ``registers``.
+   * - 26
+     - Neither the edge at which a first beat "leaves" nor the acknowledge
+       edge was defined, so a testbench could expect the old polarity up to
+       10 ns after the design applies the new one.
+     - low
+     - Both are defined once, as the edge after which ``dec_start`` or
+       ``reg_ack`` is high.
+     - Testbench run ``polarity``.
+   * - 27
+     - A core reset and a write during the latency of the first block after
+       it: "the setting in force then" had three readings.
+     - low
+     - The polarity is set by the same rule when the first beat leaves.
+     - Testbench run ``polarity_reset``.
+   * - 28
+     - The 10 ns bound holds only if the inversion is at most two stages
+       ahead of the port after the synchronizer; the text did not say where.
+     - low
+     - The polarity is applied as the beat enters the east-edge output
+       register, behind the synchronizer and one register that carries the
+       level to the east edge (specification, "Output sequencer").
+     - Testbench run ``polarity``.

@@ -165,26 +165,42 @@ Decision polarity
 With INVERT at 0, its reset value, a decision bit of 1 is symbol +1 as in the
 decision output above, and the block behaves exactly as release 1.0. With
 INVERT at 1, a decision bit of 1 is symbol -1. A read of DEC_CONTROL returns
-the value last written, or 0 after a register-port reset, and not the
-polarity that the core applies at that moment.
+INVERT in bit 0 as last written (0 after a register-port reset) and 0 in the
+other bits. It reads the register, not the polarity that the core applies at
+that moment. Release 1.0 software
+that writes 1 to bit 0 of address 0x16 inverts the decisions of release 1.1,
+so unlisted addresses are reserved and are written only with 0.
 
-Every block leaves with one polarity on all of its 28 beats. The polarity of a
-block is the setting in force when its first beat leaves. A new setting takes
-effect at the rising edge of ``reg_clk`` at which the write's ``reg_ack``
-rises, and reaches the decisions as follows.
+Every block leaves with one polarity on all of its 28 beats. Its polarity is
+set when its first beat leaves, which is at the ``clk`` edge after which
+``dec_start`` is high at the port. A write takes effect at the ``reg_clk``
+edge after which ``reg_ack`` is high (the acknowledge edge), and reaches the
+decisions as follows.
 
 ==============================================  ==========================================
-First beat of a block (``dec_start`` high)      Polarity of the block
+First beat of a block leaves                    Polarity of the block
 ==============================================  ==========================================
-At a ``clk`` edge before the write's            The old setting
-acknowledge edge
-At a ``clk`` edge 10 ns or more after it        The new setting
+Before the write's acknowledge edge             The old setting
+10 ns or more after it                          The new setting, until the next change
 In between                                      Either, the same on all 28 beats
 ==============================================  ==========================================
 
-Blocks are at least 28 cycles apart, so at most one block falls in between.
-Writes of the same value change nothing. ``dec_data`` stays 0 while
-``dec_valid`` is low, whatever the setting.
+Blocks are at least 28 cycles (31.8 ns) apart, and writes at least 20 ns
+apart, so at most one block falls in between and the windows of two writes
+never overlap. A write of the value already held changes nothing.
+``dec_data`` stays 0 while ``dec_valid`` is low, whatever the setting. The
+polarity is applied as the beat enters the output register at the east edge,
+so the bound covers the synchronizer, a register that carries the level to the
+east edge, and the wire across the die.
+
+A register-port reset is a change to 0. Counting the first rising edge of
+``reg_clk`` at which ``reg_rst_n`` is low as edge 1, a transfer taken at edge
+1 or earlier completes and a write in it takes effect, no request taken later
+is acknowledged, and DEC_CONTROL is 0 from edge 3 on. Blocks whose first beat
+leaves before ``reg_rst_n`` falls keep the old setting, and blocks from 10 ns
+after edge 3 on have polarity 0 until the next write. Each block in between
+has either, the same on all 28 beats, and once one of them has polarity 0,
+every later one has it too.
 
 =============================================  ==============================================
 Case                                           Outcome
@@ -193,19 +209,16 @@ Write during a block's beats                   The block keeps the polarity of i
                                                the rule above applies from its next block on
 Core reset alone                               INVERT is kept. The blocks in flight are
                                                aborted, and every block accepted after the
-                                               reset leaves with the setting in force then
-Write while the core is in reset               Taken as usual; it applies to the blocks
-                                               after the reset
-Register-port reset alone                      INVERT returns to 0 as if 0 were written 40 ns
-                                               after ``reg_rst_n`` falls, so blocks whose
-                                               first beat leaves 50 ns or more after the fall
-                                               have the reset polarity, and blocks that left
-                                               before the fall keep the old one. Blocks keep
-                                               decoding through the reset
-Register-port reset between a write and the    The reset counts as the later change, so that
-first block that uses it                       block has the reset polarity once 50 ns have
-                                               passed since ``reg_rst_n`` fell
-Both resets together                           As a core reset, with INVERT at 0
+                                               reset gets its polarity by the rule above when
+                                               its first beat leaves
+Write while the core is in reset               Taken as usual, by the same rule
+Register-port reset alone, in mid-traffic      Blocks keep decoding; their polarity changes to
+                                               0 by the reset rule above
+Register-port reset between a write and the    The reset is the later change, so that block
+first block that uses it                       has polarity 0 once it leaves 10 ns after edge 3
+Both resets together                           INVERT is cleared as by a register-port reset,
+                                               the blocks in flight are aborted, and later
+                                               writes apply as usual
 =============================================  ==============================================
 
 Status

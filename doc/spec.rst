@@ -250,11 +250,12 @@ Output sequencer
    ``dec_ready`` at the sequencer to the first beat at the port, and every
    block of a stream the same latency. The tiles' outputs are collected by a
    pipelined OR along the central channel and registered at the east edge.
-   The sequencer also applies the decision polarity (release 1.1). It takes
-   DEC_CONTROL.INVERT from the register port through a two-flop
-   synchronizer of its own, holds the synchronized value from a block's
-   first beat to its last, and inverts the block's data bits as they enter
-   the output register. Bits of a cycle without a beat are never inverted.
+   The sequencer also applies the decision polarity (release 1.1).
+   DEC_CONTROL.INVERT crosses into the core as a third level of the
+   register port's request synchronizer, is captured by a register at the
+   east edge, and is held from a block's first beat to its last. The block's
+   data bits are inverted as they enter the east-edge output register, and
+   bits of a cycle without a beat are never inverted.
 
 Register port and crossings
    As in the interface specification. Taps cross into the core by a holding
