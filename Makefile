@@ -288,12 +288,21 @@ bitslice-check: build/mlse_tile/place.def
 	python3 scripts/check_bitslice.py build/mlse_tile/place.def build/mlse_tile/bitslice_sites.txt
 
 # LAYOUT PICTURES
-# The pictures in doc/images are drawn from the final GDS by KLayout.
-IMAGE_WIDTH_mlse_tile := 700
+# The top's layout picture is drawn from its final GDS by KLayout.
 IMAGE_WIDTH_mlse_top := 1400
 doc/images/%.png: build/%/final.gds scripts/layout_image.py
 	IMAGE_GDS=$< IMAGE_LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 	    $(PYTHON_EXE) scripts/layout_image.py > build/$*/image.log 2>&1 || { tail -20 build/$*/image.log; exit 1; }
+
+# The tile's picture is drawn from its final DEF, with its cells coloured by
+# unit, the bit-slice registers and the RAM pins marked. The place stage
+# writes the bit-slice sites, which have no rule of their own, so the final
+# DEF stands for them.
+doc/images/mlse_tile.png: build/mlse_tile/final.def scripts/tile_image.py
+	QT_QPA_PLATFORM=offscreen TILE_IMAGE_DEF=$< TILE_IMAGE_LEFS="$(PLATFORM_LEFS)" \
+	    TILE_IMAGE_SITES=build/mlse_tile/bitslice_sites.txt TILE_IMAGE_PNG=$@ TILE_IMAGE_WIDTH=820 \
+	    $(PYTHON_EXE) scripts/tile_image.py > build/mlse_tile/tile_image.log 2>&1 \
+	    || { tail -20 build/mlse_tile/tile_image.log; exit 1; }
 
 # The congestion map marks the gcell edges over the adjusted capacity in the
 # route stage's last global route. The picture before the floorplan fix came
