@@ -7,7 +7,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci signoff clean tile tile-final top floorplan-check bitslice-check tools-check $(foreach level,mlse_tile mlse_top,$(foreach stage,synth floorplan place cts route eco timing gds check equiv early signoff,$(level)-$(stage))) mlse_tile-abstract mlse_tile-views views views-files mlse_top-power-sources mlse_top-power-check images
+.PHONY: FORCE all ci signoff signoff-release-1.0 clean tile tile-final top floorplan-check bitslice-check tools-check $(foreach level,mlse_tile mlse_top,$(foreach stage,synth floorplan place cts route eco timing gds check equiv early signoff,$(level)-$(stage))) mlse_tile-abstract mlse_tile-views views views-files mlse_top-power-sources mlse_top-power-check images
 
 LEVELS := mlse_tile mlse_top
 .DEFAULT_GOAL := all
@@ -69,55 +69,11 @@ build/$(1)/route.odb build/$(1)/route.def build/$(1)/route.v &: build/$(1)/route
 	$$(call logged,build/$(1)/route.log,$$(call place_and_route,$(1),flow/common/route.tcl))
 	grep -h "^vt mix\|^route:" build/$(1)/route.log
 
-# Extraction of the routed and of the final layout, from the DEF
-build/$(1)/%_spef.hash: build/$(1)/%.def $(COMMON) flow/common/extract.tcl flow/$(1)/setup.tcl FORCE
-	$$(call input_hash,$$(call extract,$(1),$$*))
-
-build/$(1)/%.spef: build/$(1)/%_spef.hash
-	$$(call logged,build/$(1)/$$*_extract.log,$$(call extract,$(1),$$*))
-
-# The ECO works on the routed layout and its extraction, and runs on every
-# build, also when it finds nothing to mend.
-build/$(1)/eco.hash: build/$(1)/route.odb build/$(1)/route.spef $(COMMON) flow/common/eco.tcl $$($(1)_SCRIPTS) flow/$(1)/eco.tcl constraints/$(1).sdc FORCE
-	$$(call input_hash,$$(call place_and_route,$(1),flow/common/eco.tcl))
-
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/eco.rpt &: build/$(1)/eco.hash
-	$$(call logged,build/$(1)/eco.log,$$(call place_and_route,$(1),flow/common/eco.tcl))
-	sed -n "1,8p" build/$(1)/eco.rpt
-
-# Timing of the final layout at every corner in both modes, a session each
-build/$(1)/timing.hash: build/$(1)/final.odb build/$(1)/final.spef $(COMMON) flow/common/timing.tcl $$($(1)_SCRIPTS) constraints/$(1).sdc FORCE
-	$$(call input_hash,$$(call place_and_route,$(1),flow/common/timing.tcl))
-
-build/$(1)/timing.rpt: build/$(1)/timing.hash
-	rm -f $$@
-	for mode in func shift; do for corner in SS FF TT; do \
-	    $$(call logged,build/$(1)/timing_$$$${mode}_$$$$corner.log,TIMING_MODE=$$$$mode VIEW_CORNER=$$$$corner $$(call place_and_route,$(1),flow/common/timing.tcl)); \
-	    grep -h "^timing " build/$(1)/timing_$$$${mode}_$$$$corner.log >> $$@.new; \
-	done; done
-	mv $$@.new $$@
-	cat $$@
-
-# The layer map is the platform's. Its LEF paths count from the DEF's folder,
-# or the GDS loses its vias with a warning only.
-build/$(1)/final.lyt: $(COMMON)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $$@ --reference-dir build/$(1) --lef-files $$(PLATFORM_LEFS) $$($(1)_LEFS)
-
-build/$(1)/final.gds: build/$(1)/final.def build/$(1)/final.lyt $$($(1)_GDS)
-	$$(call logged,build/$(1)/gds.log,GDS_ALLOW_EMPTY='$$($(1)_EMPTY_GDS)' klayout -zz \
-	    -rd design_name=$(1) -rd in_def=build/$(1)/final.def -rd in_files="$$(PLATFORM_GDS) $$($(1)_GDS)" \
-	    -rd seal_file= -rd layer_map= -rd tech_file=build/$(1)/final.lyt -rd out_file=$$@ \
-	    -r $(FLOW_HOME)/util/def2stream.py)
-
 $(1)-synth: build/$(1)/synth.v
 $(1)-floorplan: build/$(1)/floorplan.odb
 $(1)-place: build/$(1)/place.odb
 $(1)-cts: build/$(1)/cts.odb
 $(1)-route: build/$(1)/route.odb
-$(1)-eco: build/$(1)/final.odb
-$(1)-timing: build/$(1)/timing.rpt
-$(1)-gds: build/$(1)/final.gds build/$(1)/timing.rpt
 
 # Checks of the placed level, rerun every time
 $(1)-check: build/$(1)/place.odb
@@ -139,7 +95,58 @@ $(1)-signoff:
 	signoff run signoff/$(1).toml
 endef
 
+# LAYOUT STAGES FROM THE ROUTED DATABASE
+# These serve each level and the ECO of the top.
+define layout_rules
+# Extraction of the routed and of the final layout, from the DEF
+build/$(1)/%_spef.hash: build/$(1)/%.def $(COMMON) flow/common/extract.tcl flow/$(1)/setup.tcl FORCE
+	$$(call input_hash,$$(call extract,$(1),$$*))
+
+build/$(1)/%.spef: build/$(1)/%_spef.hash
+	$$(call logged,build/$(1)/$$*_extract.log,$$(call extract,$(1),$$*))
+
+# The ECO works on the routed layout and its extraction, and runs on every
+# build, also when it finds nothing to mend.
+build/$(1)/eco.hash: build/$(1)/route.odb build/$(1)/route.spef $(COMMON) flow/common/eco.tcl $$($(1)_SCRIPTS) flow/$(1)/eco.tcl $$($(1)_SDC) FORCE
+	$$(call input_hash,$$(call place_and_route,$(1),flow/common/eco.tcl))
+
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/eco.rpt &: build/$(1)/eco.hash
+	$$(call logged,build/$(1)/eco.log,$$(call place_and_route,$(1),flow/common/eco.tcl))
+	sed -n "1,8p" build/$(1)/eco.rpt
+
+# Timing of the final layout at every corner in both modes, a session each
+build/$(1)/timing.hash: build/$(1)/final.odb build/$(1)/final.spef $(COMMON) flow/common/timing.tcl $$($(1)_SCRIPTS) $$($(1)_SDC) FORCE
+	$$(call input_hash,$$(call place_and_route,$(1),flow/common/timing.tcl))
+
+build/$(1)/timing.rpt: build/$(1)/timing.hash
+	rm -f $$@
+	for mode in func shift; do for corner in SS FF TT; do \
+	    $$(call logged,build/$(1)/timing_$$$${mode}_$$$$corner.log,TIMING_MODE=$$$$mode VIEW_CORNER=$$$$corner $$(call place_and_route,$(1),flow/common/timing.tcl)); \
+	    grep -h "^timing " build/$(1)/timing_$$$${mode}_$$$$corner.log >> $$@.new; \
+	done; done
+	mv $$@.new $$@
+	cat $$@
+
+# The layer map is the platform's. Its LEF paths count from the DEF's folder,
+# or the GDS loses its vias with a warning only.
+build/$(1)/final.lyt: $(COMMON)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $$@ --reference-dir build/$(1) --lef-files $$(PLATFORM_LEFS) $$($(1)_LEFS)
+
+build/$(1)/final.gds: build/$(1)/final.def build/$(1)/final.lyt $$($(1)_GDS)
+	$$(call logged,build/$(1)/gds.log,GDS_ALLOW_EMPTY='$$($(1)_EMPTY_GDS)' klayout -zz \
+	    -rd design_name=$$(or $$($(1)_TOP),$(1)) -rd in_def=build/$(1)/final.def -rd in_files="$$(PLATFORM_GDS) $$($(1)_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=build/$(1)/final.lyt -rd out_file=$$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
+$(1)-eco: build/$(1)/final.odb
+$(1)-timing: build/$(1)/timing.rpt
+$(1)-gds: build/$(1)/final.gds build/$(1)/timing.rpt
+endef
+
 REMOVED_PORTS := scan_out
+mlse_tile_SDC := constraints/mlse_tile.sdc
+mlse_top_SDC := constraints/mlse_top.sdc
 mlse_tile_CLOCKS := clk
 mlse_top_CLOCKS := clk reg_clk
 mlse_top_BLACKBOXES := mlse_tile
@@ -158,7 +165,7 @@ mlse_top_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fak
 mlse_top_GDS := build/mlse_tile/final.gds
 mlse_top_EMPTY_GDS := fakeram.*
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level)))$(eval $(call layout_rules,$(level))))
 
 # TILE VIEWS FOR THE TOP
 # The views come from the routed tile with its extracted parasitics once the
@@ -206,34 +213,125 @@ $(TOP_MODEL) &: build/mlse_top/abstract.hash
 	    $(call logged,build/mlse_top/abstract_$$corner.log,VIEW_CORNER=$$corner $(call place_and_route,mlse_top,flow/common/final.tcl)); \
 	done
 
-# HAND-OFF VIEWS
-# make views collects both levels' views in build/views and reads them back
-# there. The constraints of each mode and the netlists come from the final
-# layout, and the GDS, the SPEF, the abstracts and the timing models are
-# those of the builds above.
-VIEW_DIR := build/views
-define view_rules
-build/$(1)/handoff.hash: build/$(1)/final.odb build/$(1)/final.spef $(COMMON) flow/common/views.tcl constraints/$(1).sdc FORCE
-	$$(call input_hash,$$(call place_and_route,$(1),flow/common/views.tcl))
+# RELEASE 1.1: THE DECISION POLARITY AS AN ECO ON RELEASE 1.0
+# The patches in eco/ are applied to a copy of the RTL, the testbench and the
+# model in the ECO's build folder. The patched RTL is synthesized, and the
+# changed registers' cones go into the top's released final database. From
+# the routed result on, the ECO takes the top's own layout stages.
+ECO := mlse_top_eco1
+ECO_DIR := build/$(ECO)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_ORIGINALS := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py))
 
-build/$(1)/$(1).v build/$(1)/$(1)_physical.v build/$(1)/$(1)_func.sdc build/$(1)/$(1)_shift.sdc &: build/$(1)/handoff.hash
+$(ECO_DIR)/source.hash: $(ECO_PATCHES) $(ECO_ORIGINALS) FORCE
+	$(call input_hash,patch $(ECO_PATCHES))
+
+$(ECO_DIR)/src/patched.hash: $(ECO_DIR)/source.hash
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src
+	cp -r rtl tb model $(ECO_DIR)/src/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR)/src -p1 -s --no-backup-if-mismatch < $$patch; done
+	cp $< $@
+
+$(ECO_DIR)/synth.hash: $(ECO_DIR)/src/patched.hash tools/synth.tcl $(COMMON) flow/mlse_top/setup.tcl flow/$(ECO)/setup.tcl constraints/mlse_top.sdc FORCE
+	$(call input_hash,$(call synthesize,$(ECO),$(ECO_DIR)))
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.hash
+	rm -rf $(ECO_DIR)/synth_stages
+	$(call logged,$(ECO_DIR)/synth.log,$(call synthesize,$(ECO),$(ECO_DIR)))
+	grep -h "FLOW-040" $(ECO_DIR)/synth.log
+
+$(ECO_DIR)/cones.tcl: build/mlse_top/synth.v $(ECO_DIR)/synth.v flow/common/eco_cones.py flow/$(ECO)/setup.tcl
+	python3 flow/common/eco_cones.py --old build/mlse_top/synth.v --new $(ECO_DIR)/synth.v --prefix eco1_ \
+	    --changed "$$(tclsh flow/common/files.tcl $(ECO) eco_changed_registers)" --out $@.new
+	mv $@.new $@
+
+mlse_top_eco1_SCRIPTS := flow/$(ECO)/setup.tcl $(mlse_top_SCRIPTS)
+mlse_top_eco1_SDC := constraints/mlse_top.sdc
+mlse_top_eco1_TOP := mlse_top
+mlse_top_eco1_LEFS = $(mlse_top_LEFS)
+mlse_top_eco1_GDS = $(mlse_top_GDS)
+mlse_top_eco1_EMPTY_GDS = $(mlse_top_EMPTY_GDS)
+
+$(ECO_DIR)/route.hash: build/mlse_top/final.odb $(ECO_DIR)/cones.tcl $(COMMON) flow/common/eco_function.tcl $(mlse_top_eco1_SCRIPTS) $(TILE_VIEWS) FORCE
+	$(call input_hash,$(call place_and_route,$(ECO),flow/common/eco_function.tcl))
+
+$(ECO_DIR)/route.odb $(ECO_DIR)/route.def $(ECO_DIR)/route.v $(ECO_DIR)/eco_function.rpt &: $(ECO_DIR)/route.hash
+	$(call logged,$(ECO_DIR)/eco_function.log,$(call place_and_route,$(ECO),flow/common/eco_function.tcl))
+	sed -n "1p" $(ECO_DIR)/eco_function.rpt
+
+$(eval $(call layout_rules,$(ECO)))
+$(ECO_DIR)/route_spef.hash $(ECO_DIR)/final_spef.hash: flow/mlse_top/setup.tcl
+$(ECO_DIR)/eco.hash: flow/mlse_top/eco.tcl $(ROUTER_SETTINGS) $(TILE_VIEWS)
+$(ECO_DIR)/timing.hash: $(TILE_VIEWS)
+
+# The frozen check's exceptions are the ECO's own changes. They are written
+# from its reports into a file that its configuration includes, and the
+# check fails when the committed file differs.
+ECO_FROZEN := signoff/$(ECO)_frozen.toml
+$(ECO)-frozen: $(ECO_DIR)/eco_function.rpt $(ECO_DIR)/eco.rpt scripts/frozen_exceptions.py
+	python3 scripts/frozen_exceptions.py $(ECO_DIR)/eco_function.rpt $(ECO_DIR)/eco.rpt $(ECO_FROZEN)
+
+$(ECO)-frozen-check: $(ECO_DIR)/eco_function.rpt $(ECO_DIR)/eco.rpt scripts/frozen_exceptions.py
+	python3 scripts/frozen_exceptions.py $(ECO_DIR)/eco_function.rpt $(ECO_DIR)/eco.rpt $(ECO_DIR)/frozen.toml
+	diff -q $(ECO_FROZEN) $(ECO_DIR)/frozen.toml \
+	    || { echo "$(ECO_FROZEN) differs from the ECO's reports: run make $(ECO)-frozen"; exit 1; }
+
+# The project's checks on the ECO layout, in a folder of their own
+ECO_CHECKS := CHECKS_DIR=build/checks_$(ECO) CHECK_TOP_NETLIST=$(ECO_DIR)/final.v XPROP_TOP_NETLIST=$(ECO_DIR)/synth.v \
+	FLAT_TOP_SPEF=$(ECO_DIR)/final.spef TARGETS_TOP_DEF=$(ECO_DIR)/final.def IR_TOP_REPORT=build/signoff/$(ECO)/report.json \
+	CLOCK_DB=$(ECO_DIR)/final.odb
+
+.PHONY: eco-source eco-synth eco-route $(ECO)-frozen $(ECO)-frozen-check eco-checks
+eco-source: $(ECO_DIR)/src/patched.hash
+eco-synth: $(ECO_DIR)/synth.v
+eco-route: $(ECO_DIR)/route.odb
+eco-checks:
+	$(MAKE) $(ECO_CHECKS) checks
+
+# ABSTRACT AND TIMING MODEL OF THE ECO
+ECO_MODEL := $(ECO_DIR)/mlse_top.lef $(foreach corner,SS FF TT,$(ECO_DIR)/mlse_top_$(corner).lib)
+$(ECO_DIR)/abstract.hash: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(COMMON) flow/common/final.tcl $(mlse_top_eco1_SCRIPTS) constraints/mlse_top.sdc $(TILE_VIEWS) FORCE
+	$(call input_hash,$(call place_and_route,$(ECO),flow/common/final.tcl))
+
+$(ECO_MODEL) &: $(ECO_DIR)/abstract.hash
+	for corner in SS FF TT; do \
+	    $(call logged,$(ECO_DIR)/abstract_$$corner.log,VIEW_CORNER=$$corner $(call place_and_route,$(ECO),flow/common/final.tcl)); \
+	done
+
+# HAND-OFF VIEWS
+# make views collects the views of release 1.1 in build/views and reads them
+# back there: the tile's, and the top's from the ECO's database. The
+# constraints of each mode and the netlists come from the final layout, and
+# the GDS, the SPEF, the abstracts and the timing models are those of the
+# builds above. Release 1.0's views are built by make views at its commit.
+VIEW_DIR := build/views
+VIEW_BUILD_mlse_tile := mlse_tile
+VIEW_BUILD_mlse_top := $(ECO)
+
+# $(call view_rules,NAME,BUILD): the views of NAME from build/BUILD
+define view_rules
+build/$(2)/handoff.hash: build/$(2)/final.odb build/$(2)/final.spef $(COMMON) flow/common/views.tcl $$($(2)_SDC) FORCE
+	$$(call input_hash,$$(call place_and_route,$(2),flow/common/views.tcl))
+
+build/$(2)/$(1).v build/$(2)/$(1)_physical.v build/$(2)/$(1)_func.sdc build/$(2)/$(1)_shift.sdc &: build/$(2)/handoff.hash
 	for mode in func shift; do \
-	    $$(call logged,build/$(1)/handoff_$$$$mode.log,TIMING_MODE=$$$$mode $$(call place_and_route,$(1),flow/common/views.tcl)); \
+	    $$(call logged,build/$(2)/handoff_$$$$mode.log,TIMING_MODE=$$$$mode $$(call place_and_route,$(2),flow/common/views.tcl)); \
 	done
 
 $(1)_VIEWS := $$(addprefix $(VIEW_DIR)/$(1),.gds .spef .lef _SS.lib _TT.lib _FF.lib .v _physical.v _func.sdc _shift.sdc)
-$(VIEW_DIR)/$(1).gds: build/$(1)/final.gds
+$(VIEW_DIR)/$(1).gds: build/$(2)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(VIEW_DIR)/$(1).spef: build/$(1)/final.spef
+$(VIEW_DIR)/$(1).spef: build/$(2)/final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$$(filter-out %.gds %.spef,$$($(1)_VIEWS)): $(VIEW_DIR)/%: build/$(1)/%
+$$(filter-out %.gds %.spef,$$($(1)_VIEWS)): $(VIEW_DIR)/%: build/$(2)/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
-build/mlse_top/handoff.hash: $(TILE_VIEWS)
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level),$(VIEW_BUILD_$(level)))))
+$(ECO_DIR)/handoff.hash: $(mlse_top_eco1_SCRIPTS) $(TILE_VIEWS)
 
 # Every view is read back in sessions that see only build/views. The check
 # fails on a missing view, a read error, an unconstrained port or endpoint,
@@ -253,7 +351,7 @@ $(VIEW_DIR)/check.rpt: $(mlse_tile_VIEWS) $(mlse_top_VIEWS) $(VIEW_CHECK) flow/c
 	        $(call views_session,$${level},model,$${corner}); \
 	    done; \
 	done
-	$(PYTHON_EXE) scripts/views_check.py report $(VIEW_DIR) $(foreach level,$(LEVELS),build/$(level)/final.def) > $@.new \
+	$(PYTHON_EXE) scripts/views_check.py report $(VIEW_DIR) $(foreach level,$(LEVELS),build/$(VIEW_BUILD_$(level))/final.def) > $@.new \
 	    || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
@@ -272,13 +370,17 @@ views:
 TOP_SOURCES := build/mlse_top/power_sources.toml
 TOP_SIGNOFF := signoff/mlse_top.toml
 mlse_top-power-sources: build/mlse_top/floorplan.odb
-	{ sed -n '1,/^# POWER SOURCES/p' $(TOP_SIGNOFF); cat $(TOP_SOURCES); } > $(TOP_SIGNOFF).new
-	mv $(TOP_SIGNOFF).new $(TOP_SIGNOFF)
+	for file in $(TOP_SIGNOFF) signoff/$(ECO).toml; do \
+	    { sed -n '1,/^# POWER SOURCES/p' $$file; cat $(TOP_SOURCES); } > $$file.new; \
+	    mv $$file.new $$file; \
+	done
 
 mlse_top-power-check: build/mlse_top/floorplan.odb
-	grep -q '^# POWER SOURCES' $(TOP_SIGNOFF)
-	sed '1,/^# POWER SOURCES/d' $(TOP_SIGNOFF) | diff -q - $(TOP_SOURCES) \
-	    || { echo "$(TOP_SIGNOFF) has other power sources than $(TOP_SOURCES): run make mlse_top-power-sources"; exit 1; }
+	for file in $(TOP_SIGNOFF) signoff/$(ECO).toml; do \
+	    grep -q '^# POWER SOURCES' $$file; \
+	    sed '1,/^# POWER SOURCES/d' $$file | diff -q - $(TOP_SOURCES) \
+	        || { echo "$$file has other power sources than $(TOP_SOURCES): run make mlse_top-power-sources"; exit 1; }; \
+	done
 
 # FLOORPLAN AND BIT-SLICE TARGETS
 floorplan-check: build/mlse_tile/floorplan.def build/mlse_tile/place.def build/mlse_top/floorplan.def $(TILE_VIEWS)
@@ -343,9 +445,15 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) tile-final
 	$(MAKE) TILE_VIEWS_FROM=final mlse_top-gds mlse_top-power-check
+	$(MAKE) TILE_VIEWS_FROM=final $(ECO)-gds $(ECO)-frozen-check
 	signoff run $(SIGNOFF_FLAGS) signoff/mlse_tile.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/$(ECO).toml
+	$(MAKE) eco-checks
+
+# Release 1.0's own top configuration on its rebuilt database
+signoff-release-1.0:
 	signoff run $(SIGNOFF_FLAGS) signoff/mlse_top.toml
 	$(MAKE) checks
 
 clean:
-	rm -rf build/mlse_tile build/mlse_top build/views
+	rm -rf build/mlse_tile build/mlse_top build/$(ECO) build/views
