@@ -137,6 +137,57 @@ to = ["u_tile_0.scan_in"]
 modes = ["func"]
 reason = "the first tile's scan inputs come straight from the ports, as in the RTL, and with scan_en held at 0 in functional mode they feed only scan multiplexers that select the functional data"
 
+# PLANTED FAULTS
+# One change each in the new logic of the patched copy: the field, its write
+# decode and read-back, the crossing, the per-block hold and the inversion.
+[[fault]]
+patch = "tests/faults/eco1/crossing_idle_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/decode_alias.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/field_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/field_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/field_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/hold_bypassed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/hold_every_beat.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/hold_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/invert_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/readback_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/sync_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/write_on_read.patch"
+fails = "bench"
+
 # The ECO keeps the released grid. The table below is written by make
 # mlse_top-power-sources from the feed points that the top's grid script
 # puts under each bump pad, as in the released configuration, and make
