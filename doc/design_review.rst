@@ -312,3 +312,19 @@ written to that text.
        register, behind the synchronizer and one register that carries the
        level to the east edge (specification, "Output sequencer").
      - Testbench run ``polarity``.
+   * - 29
+     - Found while the testbench was written from the fixed text: a write
+       taken at edge 1 of a register-port reset "completes", while the
+       Resets section said that no request is acknowledged in reset.
+     - low
+     - The Resets section states when the port enters reset, in the same
+       edges.
+     - Testbench run ``polarity_reset`` (a write at edge 1, a request at
+       edge 2).
+   * - 30
+     - Found the same way: with a write of 1 at edge 1, a block after the
+       fall may have 1 after one with 0, against the monotonic rule.
+     - low
+     - The rule holds without a write at edge 1, and the blocks in between
+       may have the value of that write.
+     - Testbench run ``polarity_reset``.

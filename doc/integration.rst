@@ -10,12 +10,41 @@ the pin map. Figures here come from the release 1.0 build (run 012 in
 typical-only models or on the tile's timing model are estimates, and are
 marked so.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register field, DEC_CONTROL.INVERT at 0x16, which
+inverts the decisions per block (interface specification, "Decision
+polarity"). Its reset value keeps release 1.0's polarity, so a chip that never
+writes it sees release 1.0's behaviour. The tile is unchanged.
+
+The change was made as an ECO on release 1.0's final database of the top,
+which make still rebuilds as it was. Release 1.0 has no spare cells, so the
+ECO places new cells in free sites near their loads rather than reusing
+placed ones, and is a placement ECO, not a metal-only one. Every released
+cell stays where it was, and only the nets whose pins changed were routed
+again (``runs/013_eco.rst``). For the chip team this means:
+
+- Ports, pins, outline, the clock tree's cells and the power grid are those
+  of release 1.0, and so are the tile's views.
+- The top's GDS, LEF, Liberty, netlists, SPEF and SDC are new and must be
+  taken from release 1.1's ``make views``.
+- Five registers were added: the field on ``reg_clk``, a third stage pair in
+  the register port's request synchronizer, and two registers at the east
+  edge. Each joined the scan chain of its neighbour, so chain 8 has 771 flops
+  and chains 2 and 5 have 5,994 each. The longest chain, and so the shift
+  time, is unchanged.
+- Timing, clock insertion and skew, power and IR drop of release 1.1 are
+  within a few tenths of a picosecond, a milliwatt or a hundredth of a
+  percent of release 1.0's (``runs/013_eco.rst``).
+
 Hand-off views
 --------------
 
 ``make views`` writes the views of both levels into ``build/views``, from the
-final databases of the build in the same checkout, and then reads them back
-there (below). Nothing in the folder names a file outside it, except the
+final databases of the build in the same checkout (for the top, release 1.1's
+ECO database), and then reads them back there (below). At commit c6ac2f7 the
+same command gives release 1.0's. Nothing in the folder names a file outside it, except the
 ASAP7 libraries and the RAMs' LEF and Liberty.
 
 =============================  ==============================================
@@ -274,8 +303,9 @@ Items to confirm
   specification ("Blocks and symbols"), as seen after derotation, the same for
   both streams. A different guard corrupts the start and the end of every
   block, so the transmitter's guard must be checked against it.
-- The polarity of a decision bit. A decision bit of 1 is symbol +1. The
-  demapper's owners must confirm that they expect this, since an inverted
-  convention inverts every bit.
+- The polarity of a decision bit. A decision bit of 1 is symbol +1 at the
+  reset value of DEC_CONTROL. The demapper's owners must confirm that they
+  expect this. From release 1.1 on, an inverted convention needs only a
+  write of 1 to DEC_CONTROL after each register-port reset.
 - The sample format. Stream 0 is in ``smp_data[127:0]``, sample ``j`` of a
   stream in bits ``16j + 15 : 16j``, I in the low byte, sample 0 earliest.

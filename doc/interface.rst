@@ -167,9 +167,10 @@ decision output above, and the block behaves exactly as release 1.0. With
 INVERT at 1, a decision bit of 1 is symbol -1. A read of DEC_CONTROL returns
 INVERT in bit 0 as last written (0 after a register-port reset) and 0 in the
 other bits. It reads the register, not the polarity that the core applies at
-that moment. Release 1.0 software
-that writes 1 to bit 0 of address 0x16 inverts the decisions of release 1.1,
-so unlisted addresses are reserved and are written only with 0.
+that moment. Release 1.0 software that writes 1 to bit 0 of address 0x16
+inverts the decisions of release 1.1. Unlisted addresses are therefore
+reserved for later fields: the block still ignores a write to them, and
+software writes them only with 0.
 
 Every block leaves with one polarity on all of its 28 beats. Its polarity is
 set when its first beat leaves, which is at the ``clk`` edge after which
@@ -193,14 +194,14 @@ polarity is applied as the beat enters the output register at the east edge,
 so the bound covers the synchronizer, a register that carries the level to the
 east edge, and the wire across the die.
 
-A register-port reset is a change to 0. Counting the first rising edge of
-``reg_clk`` at which ``reg_rst_n`` is low as edge 1, a transfer taken at edge
-1 or earlier completes and a write in it takes effect, no request taken later
-is acknowledged, and DEC_CONTROL is 0 from edge 3 on. Blocks whose first beat
-leaves before ``reg_rst_n`` falls keep the old setting, and blocks from 10 ns
-after edge 3 on have polarity 0 until the next write. Each block in between
-has either, the same on all 28 beats, and once one of them has polarity 0,
-every later one has it too.
+A register-port reset is a change to 0 at edge 3 of the reset (see
+"Resets"). A write taken at edge 1 takes effect at edge 2 and is cleared at
+edge 3. Blocks whose first beat leaves before ``reg_rst_n`` falls keep the
+setting of before the fall, and blocks from 10 ns after edge 3 on have
+polarity 0 until the next write. Each block in between has the setting of
+before the fall, that of a write taken at edge 1, or 0, the same on all 28
+beats. Without a write at edge 1, once one of them has polarity 0, every
+later one has it too.
 
 =============================================  ==============================================
 Case                                           Outcome
@@ -268,8 +269,12 @@ Register-port reset, ``reg_rst_n``
    Clears the tap registers, DEC_CONTROL, the waiting commit and the record
    that a commit was made, and ends the register side of any handshake. It does not disturb
    the core: blocks keep decoding with the current tables, and a rebuild in
-   flight completes from the holding copy, which no reset clears. No request
-   is acknowledged while the port is in reset. Counting the first rising edge
+   flight completes from the holding copy, which no reset clears. The port
+   enters reset two ``reg_clk`` edges after ``reg_rst_n`` falls: counting
+   the first rising edge at which ``reg_rst_n`` is low as edge 1, a transfer
+   taken at edge 1 or earlier completes, no request taken later is
+   acknowledged, and the registers are cleared at edge 3. No request is
+   acknowledged from then until the release. Counting the first rising edge
    of ``reg_clk`` at which ``reg_rst_n`` is high as edge 1, a request is taken
    from edge 3 on; a request held high from before is taken at edge 3.
    After a register-port reset, software must commit again before a later
