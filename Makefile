@@ -423,11 +423,20 @@ doc/images/mlse_top_overview.png: build/mlse_top/final.def scripts/overview_imag
 	    $(PYTHON_EXE) scripts/overview_image.py > build/mlse_top/overview_image.log 2>&1 \
 	    || { tail -20 build/mlse_top/overview_image.log; exit 1; }
 
+# The picture of the release 1.1 ECO compares the released top's final DEF
+# with the ECO's, and marks the cells that the ECO added and removed, with
+# insets round the places where they gather.
+doc/images/mlse_top_eco1.png: build/mlse_top/final.def build/mlse_top_eco1/final.def scripts/eco_image.py
+	QT_QPA_PLATFORM=offscreen ECO_IMAGE_RELEASED_DEF=$< ECO_IMAGE_ECO_DEF=$(word 2,$^) \
+	    ECO_IMAGE_LEFS="$(PLATFORM_LEFS) $(mlse_top_LEFS)" ECO_IMAGE_PNG=$@ ECO_IMAGE_WIDTH=1200 \
+	    $(PYTHON_EXE) scripts/eco_image.py > build/mlse_top_eco1/eco_image.log 2>&1 \
+	    || { tail -20 build/mlse_top_eco1/eco_image.log; exit 1; }
+
 # PIN MAP
 doc/pin_map.rst: build/mlse_top/final.def scripts/pin_map.py
 	python3 scripts/pin_map.py $< $@
 
-images: doc/images/mlse_tile.png doc/images/mlse_top.png doc/images/mlse_top_congestion_after.png doc/images/mlse_top_overview.png
+images: doc/images/mlse_tile.png doc/images/mlse_top.png doc/images/mlse_top_congestion_after.png doc/images/mlse_top_overview.png doc/images/mlse_top_eco1.png
 
 # GROUPS
 all: tile top

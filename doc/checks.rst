@@ -88,6 +88,22 @@ Checks
      - ``make views``
      - PASS in run 012 (c6ac2f7), models within 2 ps of their netlists
 
+Release 1.1
+-----------
+
+``make eco-checks`` runs every check above on the ECO's layout of the top
+(``build/mlse_top_eco1``), with its final netlist, SPEF, DEF and database, its
+synthesized netlist for the four-state test and its sign-off report for the
+IR split, and leaves its work files in ``build/checks_mlse_top_eco1``. The
+tile's inputs are unchanged. ``make signoff`` ends with it.
+
+``make mlse_top_eco1-frozen-check`` writes the frozen layout's exceptions from
+the ECO's reports and fails when they differ from the committed
+``signoff/mlse_top_eco1_frozen.toml``. It runs in ``make signoff`` before
+sign-off. With one removed cell deleted from the committed list it failed
+with ``signoff/mlse_top_eco1_frozen.toml differs from the ECO's reports``, and
+the script stops on a report without its summary line.
+
 Inputs
 ------
 
