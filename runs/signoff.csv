@@ -26,3 +26,17 @@ mlse_top,setup_slack_ns,0.192883
 mlse_top,synth_cells,10545
 mlse_top,timed_endpoints,47848
 mlse_top,wire_length_um,721440
+mlse_top_eco1,bench_symbols_per_cycle,16
+mlse_top_eco1,cell_area_um2,3254.27
+mlse_top_eco1,core_area_um2,148502
+mlse_top_eco1,die_area_um2,152067
+mlse_top_eco1,excepted_endpoints,2776
+mlse_top_eco1,exceptions,16
+mlse_top_eco1,hold_slack_ns,0.011353
+mlse_top_eco1,max_delays_ns,11.136
+mlse_top_eco1,period_ns,1.136
+mlse_top_eco1,power_mw,268.667
+mlse_top_eco1,setup_slack_ns,0.193053
+mlse_top_eco1,synth_cells,10586
+mlse_top_eco1,timed_endpoints,47873
+mlse_top_eco1,wire_length_um,722819
