@@ -95,7 +95,12 @@ Release 1.1
 (``build/mlse_top_eco1``), with its final netlist, SPEF, DEF and database, its
 synthesized netlist for the four-state test and its sign-off report for the
 IR split, and leaves its work files in ``build/checks_mlse_top_eco1``. The
-tile's inputs are unchanged. ``make signoff`` ends with it.
+tile's inputs are unchanged. ``make signoff`` ends with it. In run 013
+(2318e35) every check passed on the ECO's layout: 9 chains of 771 to 6,009
+flops shifted at the expected polarity, the four-state test with no unknown
+sample and all 56 decision beats, top SLVT 0.4% with the IR split, flat
+setup +63.6 ps at SS and hold +7.2 ps at FF, and clock insertion 516.3 ps
+with 41.0 ps of skew.
 
 ``make mlse_top_eco1-frozen-check`` writes the frozen layout's exceptions from
 the ECO's reports and fails when they differ from the committed

@@ -96,6 +96,9 @@ or empty view, a read error, a port or endpoint without constraints, and a
 negative slack. Each timing model is then timed at its ports in a wrapper,
 with the reference arrivals of the netlist written into the budgets and the
 same derates, and compared with the netlist under the same constraints.
+The table gives release 1.1's views (run 013). Release 1.0's top read
+-1.74, -1.91 and -1.68 ps for setup and +0.95, +1.62 and +1.42 ps for hold
+(run 012).
 
 =========  ======  =====================  =====================
 Level      Corner  Model less netlist,    Model less netlist,
@@ -104,8 +107,8 @@ Level      Corner  Model less netlist,    Model less netlist,
 mlse_tile  SS      -1.11 ps               -0.67 ps
 mlse_tile  TT      -0.99 ps               -0.81 ps
 mlse_tile  FF      -0.92 ps               -0.77 ps
-mlse_top   SS      -1.74 ps               +0.95 ps
-mlse_top   TT      -1.91 ps               +1.62 ps
+mlse_top   SS      -1.75 ps               +0.94 ps
+mlse_top   TT      -1.92 ps               +1.62 ps
 mlse_top   FF      -1.68 ps               +1.42 ps
 =========  ======  =====================  =====================
 
@@ -225,7 +228,9 @@ commit is cleared with the port.
 Scan
 ----
 
-There are nine chains, stitched after the first placement. The scan flops
+There are nine chains, stitched after the first placement. The lengths below
+are release 1.1's, whose five new registers joined chains 2, 5 and 8
+(release 1.0: 5,992 and 770). The scan flops
 have only an inverted output, so a chain may invert. A chain passes from a
 tile's clock, which is later, only into top flops on earlier branches, so no
 lockup latch is needed.
@@ -235,8 +240,9 @@ Chain  Ports                               Clock    Flops   Runs through
 =====  ==================================  =======  ======  =====================================
 0-6    ``scan_in[c]`` to ``scan_out[c]``   clk      5,992   chain ``c`` of tiles 0 to 15, then
                                                             the top's own flops of chain ``c``
+                                                            (5,994 in chains 2 and 5)
 7      ``scan_in[7]`` to ``scan_out[7]``   clk      6,009   as chains 0 to 6
-8      ``scan_in[8]`` to ``scan_out[8]``   reg_clk  770     the register port's flops
+8      ``scan_in[8]`` to ``scan_out[8]``   reg_clk  771     the register port's flops
 =====  ==================================  =======  ======  =====================================
 
 ``scan_en`` is one port for all chains and drives the scan flops' enables

@@ -37,3 +37,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,ut
 012,c6ac2f7,mlse_top,eco,193.0,0,11.3,0,0,3244.2,23176,68.1,012_release.rst
 012,c6ac2f7,mlse_tile,signoff,63.7,0,7.2,0,0,2542.5,17853,65.6,012_release.rst
 012,c6ac2f7,mlse_top,signoff,192.9,0,11.4,0,0,3244.2,23176,68.1,012_release.rst
+013,2318e35,mlse_top_eco1,eco,193.7,0,11.3,0,0,3254.3,23281,68.1,013_eco.rst
+013,2318e35,mlse_tile,signoff,63.7,0,7.2,0,0,2542.5,17853,65.6,013_eco.rst
+013,2318e35,mlse_top,signoff,192.9,0,11.4,0,0,3244.2,23176,68.1,013_eco.rst
+013,2318e35,mlse_top_eco1,signoff,193.1,0,11.4,0,0,3254.3,23281,68.1,013_eco.rst
