@@ -2,6 +2,9 @@ set level [lindex $argv 0]
 set build_dir [lindex $argv 1]
 source flow/common/platform.tcl
 source flow/$level/setup.tcl
+if {![info exists sdc_file]} {
+    set sdc_file constraints/$design.sdc
+}
 set_thread_count $thread_count
 
 # LIBRARIES
@@ -33,7 +36,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/$design.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $build_dir/synth_stages
 report_results > $build_dir/synth_results.txt
