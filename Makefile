@@ -31,8 +31,11 @@ logged = $(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
 # STAGES OF EACH LEVEL
 define level_rules
 $(1)_RTL := $$(call level_list,$(1),rtl_files)
-# The clock, route and ECO hooks count only from their own stages on.
-$(1)_SCRIPTS := $$(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl,$$(wildcard flow/$(1)/*.tcl))
+# The clock, route and ECO hooks count only from their own stages on. A
+# grade's hooks read its base level's, and its constraints the base's.
+$(1)_HOOKS := $$(addprefix flow/,$(1) $$($(1)_BASE))
+$(1)_SCRIPTS := $$(filter-out $$(foreach dir,$$($(1)_HOOKS),$$(dir)/clock.tcl $$(dir)/route.tcl $$(dir)/eco.tcl),$$(wildcard $$(addsuffix /*.tcl,$$($(1)_HOOKS)))) \
+	$$(if $$($(1)_BASE),flow/common/outline.tcl constraints/$$($(1)_BASE).sdc)
 
 build/$(1)/synth.hash: $$($(1)_RTL) tools/synth.tcl $(COMMON) flow/$(1)/setup.tcl constraints/$(1).sdc FORCE
 	$$(call input_hash,$$(call synthesize,$(1),build/$(1)))
@@ -55,14 +58,14 @@ build/$(1)/place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/place
 	$$(call logged,build/$(1)/place.log,$$(call place_and_route,$(1),flow/common/place.tcl))
 	grep -h -A3 "^worst slack max" build/$(1)/place.log
 
-build/$(1)/cts.hash: build/$(1)/place.odb $(COMMON) flow/common/cts.tcl $$($(1)_SCRIPTS) $$(wildcard flow/$(1)/clock.tcl) constraints/$(1).sdc FORCE
+build/$(1)/cts.hash: build/$(1)/place.odb $(COMMON) flow/common/cts.tcl $$($(1)_SCRIPTS) $$(wildcard $$(addsuffix /clock.tcl,$$($(1)_HOOKS))) constraints/$(1).sdc FORCE
 	$$(call input_hash,$$(call place_and_route,$(1),flow/common/cts.tcl))
 
 build/$(1)/cts.odb build/$(1)/cts.def &: build/$(1)/cts.hash
 	$$(call logged,build/$(1)/cts.log,$$(call place_and_route,$(1),flow/common/cts.tcl))
 	grep -h "^vt mix" build/$(1)/cts.log
 
-build/$(1)/route.hash: build/$(1)/cts.odb $(COMMON) flow/common/route.tcl $$($(1)_SCRIPTS) $$(wildcard flow/$(1)/route.tcl) constraints/$(1).sdc FORCE
+build/$(1)/route.hash: build/$(1)/cts.odb $(COMMON) flow/common/route.tcl $$($(1)_SCRIPTS) $$(wildcard $$(addsuffix /route.tcl,$$($(1)_HOOKS))) constraints/$(1).sdc FORCE
 	$$(call input_hash,$$(call place_and_route,$(1),flow/common/route.tcl))
 
 build/$(1)/route.odb build/$(1)/route.def build/$(1)/route.v &: build/$(1)/route.hash
@@ -107,7 +110,7 @@ build/$(1)/%.spef: build/$(1)/%_spef.hash
 
 # The ECO works on the routed layout and its extraction, and runs on every
 # build, also when it finds nothing to mend.
-build/$(1)/eco.hash: build/$(1)/route.odb build/$(1)/route.spef $(COMMON) flow/common/eco.tcl $$($(1)_SCRIPTS) flow/$(1)/eco.tcl $$($(1)_SDC) FORCE
+build/$(1)/eco.hash: build/$(1)/route.odb build/$(1)/route.spef $(COMMON) flow/common/eco.tcl $$($(1)_SCRIPTS) $$(wildcard $$(addsuffix /eco.tcl,$$($(1)_HOOKS))) $$($(1)_SDC) FORCE
 	$$(call input_hash,$$(call place_and_route,$(1),flow/common/eco.tcl))
 
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/eco.rpt &: build/$(1)/eco.hash
@@ -260,6 +263,7 @@ $(ECO_DIR)/route.odb $(ECO_DIR)/route.def $(ECO_DIR)/route.v $(ECO_DIR)/eco_func
 	$(call logged,$(ECO_DIR)/eco_function.log,$(call place_and_route,$(ECO),flow/common/eco_function.tcl))
 	sed -n "1p" $(ECO_DIR)/eco_function.rpt
 
+mlse_top_eco1_HOOKS := flow/$(ECO)
 $(eval $(call layout_rules,$(ECO)))
 $(ECO_DIR)/route_spef.hash $(ECO_DIR)/final_spef.hash: flow/mlse_top/setup.tcl
 $(ECO_DIR)/eco.hash: flow/mlse_top/eco.tcl $(ROUTER_SETTINGS) $(TILE_VIEWS)
@@ -288,6 +292,67 @@ eco-synth: $(ECO_DIR)/synth.v
 eco-route: $(ECO_DIR)/route.odb
 eco-checks:
 	$(MAKE) $(ECO_CHECKS) checks
+
+# RELEASE 1.2: THE 1 GHZ GRADE
+# Each level of the grade reads its release level's hooks where it has none
+# of its own, and the release's constraints at a period of 1.000 ns. Its
+# floorplan takes release 1.0's outline from that level's final DEF, and its
+# top synthesizes the patched RTL of release 1.1.
+GRADE_LEVELS := mlse_tile_1g mlse_top_1g
+mlse_tile_1g_BASE := mlse_tile
+mlse_tile_1g_TOP := mlse_tile
+mlse_tile_1g_SDC := constraints/mlse_tile_1g.sdc constraints/mlse_tile.sdc
+mlse_tile_1g_CLOCKS := clk
+mlse_tile_1g_LIBS := $(SS_LIBS)
+mlse_tile_1g_EARLY := place.def
+mlse_top_1g_BASE := mlse_top
+mlse_top_1g_TOP := mlse_top
+mlse_top_1g_SDC := constraints/mlse_top_1g.sdc constraints/mlse_top.sdc
+mlse_top_1g_CLOCKS := clk reg_clk
+mlse_top_1g_BLACKBOXES := mlse_tile
+mlse_top_1g_LIBS := $(mlse_top_LIBS)
+mlse_top_1g_EARLY := synth.v
+mlse_top_1g_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef build/mlse_tile_1g/mlse_tile.lef
+mlse_top_1g_GDS := build/mlse_tile_1g/final.gds
+mlse_top_1g_EMPTY_GDS := fakeram.*
+
+$(foreach level,$(GRADE_LEVELS),$(eval $(call level_rules,$(level)))$(eval $(call layout_rules,$(level))))
+
+build/mlse_tile_1g/floorplan.hash: build/mlse_tile/final.def
+build/mlse_top_1g/floorplan.hash: build/mlse_top/final.def
+build/mlse_tile_1g/synth.hash: constraints/mlse_tile.sdc flow/mlse_tile/setup.tcl
+build/mlse_top_1g/synth.hash: $(ECO_DIR)/src/patched.hash constraints/mlse_top.sdc flow/mlse_top/setup.tcl
+build/mlse_top_1g/route.hash build/mlse_top_1g/eco.hash: $(ROUTER_SETTINGS)
+
+# Views of the grade's tile for its top, from the routed tile once there is
+# one, as for the release
+GRADE_VIEWS_FROM ?= $(if $(wildcard build/mlse_tile_1g/final.odb),final,place)
+ifeq ($(GRADE_VIEWS_FROM),final)
+GRADE_VIEW_SCRIPT := flow/common/final.tcl
+GRADE_VIEW_INPUTS := build/mlse_tile_1g/final.odb build/mlse_tile_1g/final.spef
+else
+GRADE_VIEW_SCRIPT := flow/common/abstract.tcl
+GRADE_VIEW_INPUTS := build/mlse_tile_1g/place.odb
+endif
+
+build/mlse_tile_1g/abstract.hash: $(GRADE_VIEW_INPUTS) $(COMMON) $(GRADE_VIEW_SCRIPT) $(mlse_tile_1g_SDC) $(mlse_tile_1g_SCRIPTS) FORCE
+	$(call input_hash,$(call place_and_route,mlse_tile_1g,$(GRADE_VIEW_SCRIPT)))
+
+GRADE_TILE_VIEWS := build/mlse_tile_1g/mlse_tile.lef $(foreach corner,SS FF TT,build/mlse_tile_1g/mlse_tile_$(corner).lib)
+$(GRADE_TILE_VIEWS) &: build/mlse_tile_1g/abstract.hash
+	for corner in SS FF TT; do \
+	    $(call logged,build/mlse_tile_1g/abstract_$$corner.log,VIEW_CORNER=$$corner $(call place_and_route,mlse_tile_1g,$(GRADE_VIEW_SCRIPT))); \
+	done
+
+mlse_tile_1g-abstract: $(GRADE_TILE_VIEWS)
+mlse_tile_1g-views:
+	$(MAKE) GRADE_VIEWS_FROM=final mlse_tile_1g-abstract
+build/mlse_top_1g/floorplan.hash build/mlse_top_1g/place.hash build/mlse_top_1g/cts.hash build/mlse_top_1g/route.hash build/mlse_top_1g/eco.hash build/mlse_top_1g/timing.hash: $(GRADE_TILE_VIEWS)
+
+.PHONY: $(foreach level,$(GRADE_LEVELS),$(foreach stage,synth floorplan place cts route eco timing gds check equiv early signoff,$(level)-$(stage))) mlse_tile_1g-abstract mlse_tile_1g-views grade
+grade:
+	$(MAKE) GRADE_VIEWS_FROM=final mlse_tile_1g-gds mlse_tile_1g-views
+	$(MAKE) GRADE_VIEWS_FROM=final mlse_top_1g-gds
 
 # ABSTRACT AND TIMING MODEL OF THE ECO
 ECO_MODEL := $(ECO_DIR)/mlse_top.lef $(foreach corner,SS FF TT,$(ECO_DIR)/mlse_top_$(corner).lib)

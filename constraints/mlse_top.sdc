@@ -11,7 +11,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 
 # CORE CLOCK
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
-set period [expr {$mode eq "shift" ? 10000.0 : 1136.0}]
+# A speed grade sets grade_period and then reads this file.
+set period [expr {$mode eq "shift" ? 10000.0 : ([info exists grade_period] ? $grade_period : 1136.0)}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

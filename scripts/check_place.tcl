@@ -19,7 +19,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         return $found
     }]
 }
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query {}
     rename checked_$query $query

@@ -16,7 +16,7 @@ if {[info exists ::env(CLOCK_DB)]} {
 }
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 # A routed database is extracted, and one after global routing keeps its
 # guides and is timed on them.

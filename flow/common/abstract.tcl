@@ -4,7 +4,7 @@ set corner [lindex $corners 0]
 # DATABASE AND CONSTRAINTS
 read_db $build_dir/place.odb
 set views_without_drivers 1
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 

@@ -2,7 +2,7 @@ source flow/common/session.tcl
 
 # DATABASE AND CONSTRAINTS
 read_db $build_dir/place.odb
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -18,7 +18,7 @@ report_cts
 # read again now that the tree stands, on its estimated wires.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # SETUP REPAIR

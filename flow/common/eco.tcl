@@ -8,7 +8,7 @@ foreach corner $corners {
     read_spef -corner $corner $build_dir/route.spef
 }
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers

@@ -362,7 +362,7 @@ check_placement -verbose
 # nets only, on placement estimates, while every released cell and net is
 # held. The repair stage then times the whole layout extracted.
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set held_cells {}

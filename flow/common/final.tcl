@@ -8,7 +8,7 @@ read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 set views_without_drivers 1
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 report_clock_latency -digits 1
 report_worst_slack -max -digits 1

@@ -3,7 +3,7 @@ source flow/common/session.tcl
 # NETLIST AND CONSTRAINTS
 read_verilog $build_dir/synth.v
 link_design $design
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 

@@ -2,11 +2,16 @@ source flow/common/session.tcl
 
 # DATABASE AND CONSTRAINTS
 read_db $build_dir/floorplan.odb
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-# SLVT is kept for timing repair after the clock tree, where its share is counted.
-set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+# SLVT is kept for timing repair after the clock tree, where its share is
+# counted, unless the level's settings give it to placement too.
+if {[info exists place_slvt] && $place_slvt} {
+    set_dont_use $dont_use_cells
+} else {
+    set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

@@ -34,7 +34,7 @@ estimate_parasitics -global_routing
 # Read on the placement's wires, it chose one that came 2.2 ps later than the
 # one sign-off chose at FF, which hid hold misses on port paths (run 009).
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -4,6 +4,9 @@ set level_dir $flow_dir/$design
 set build_dir [file normalize build/$design]
 source $flow_dir/common/platform.tcl
 source $level_dir/setup.tcl
+if {![info exists sdc_file]} {
+    set sdc_file constraints/$design.sdc
+}
 if {[info exists ::env(VIEW_CORNER)]} {
     set corners [list $::env(VIEW_CORNER)]
 }

@@ -9,7 +9,7 @@ read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # SLACK AND LIMITS

@@ -80,6 +80,18 @@ set north_band_y [expr {$row0_y + $tile_height + $strip}]
 set die_width [snap_up [expr {$column_x0 + 7 * $pitch + $tile_width + $east_width + $margin}] $x_step]
 set die_height [snap_up [expr {$north_band_y + $sample_height + $margin}] $row_height]
 
+# A grade keeps release 1.0's outline, which its tiles and RAMs must fit as
+# they did there.
+if {[info exists outline_def]} {
+    source $flow_dir/common/outline.tcl
+    lassign [def_outline $outline_def] release_width release_height release_margin
+    if {abs($release_width - $die_width) > 0.0005 || abs($release_height - $die_height) > 0.0005 || abs($release_margin - $margin) > 0.0005} {
+        error [format "top outline %.3f x %.3f um, margin %.3f um, differs from %s" $die_width $die_height $margin $outline_def]
+    }
+    set die_width $release_width
+    set die_height $release_height
+}
+
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

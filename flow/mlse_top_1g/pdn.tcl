@@ -1,0 +1,1 @@
+source $flow_dir/mlse_top/pdn.tcl
