@@ -5,6 +5,9 @@ source flow/$level/setup.tcl
 if {![info exists sdc_file]} {
     set sdc_file constraints/$design.sdc
 }
+if {[info exists synth_sdc_file]} {
+    set sdc_file $synth_sdc_file
+}
 set_thread_count $thread_count
 
 # LIBRARIES
