@@ -11,7 +11,7 @@ SHELL := bash
 
 LEVELS := mlse_tile mlse_top
 .DEFAULT_GOAL := all
-COMMON := flow/common/platform.tcl flow/common/session.tcl
+COMMON := flow/common/platform.tcl flow/common/session.tcl flow/common/vt_recover.tcl
 
 level_list = $(shell tclsh flow/common/files.tcl $(1) $(2))
 

@@ -23,6 +23,10 @@ set_propagated_clock [all_clocks]
 
 # SETUP REPAIR
 repair_timing -setup
+if {[info exists vt_recovery_margin]} {
+    source $flow_dir/common/vt_recover.tcl
+    recover_lvt $vt_recovery_margin
+}
 
 # HOLD REPAIR
 # Hold buffers are LVT, so that SLVT stays on the critical cells.

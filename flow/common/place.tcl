@@ -55,6 +55,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# VT RECOVERY
+# A level that gives placement SLVT takes it back wherever the margin holds.
+if {[info exists vt_recovery_margin]} {
+    source $flow_dir/common/vt_recover.tcl
+    estimate_parasitics -placement
+    recover_lvt $vt_recovery_margin
+}
 check_placement -verbose
 
 # REPORTS

@@ -45,6 +45,10 @@ report_tns -digits 1
 global_route -start_incremental
 unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
+if {[info exists vt_recovery_margin]} {
+    source $flow_dir/common/vt_recover.tcl
+    recover_lvt $setup_margin
+}
 set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
