@@ -45,7 +45,7 @@ build/$(1)/synth.v: build/$(1)/synth.hash
 	$$(call logged,build/$(1)/synth.log,$$(call synthesize,$(1),build/$(1)))
 	grep -h "FLOW-040" build/$(1)/synth.log
 
-build/$(1)/floorplan.hash: build/$(1)/synth.v $(COMMON) flow/common/floorplan.tcl flow/common/scan_swap.tcl $$($(1)_SCRIPTS) constraints/$(1).sdc FORCE
+build/$(1)/floorplan.hash: build/$(1)/synth.v $(COMMON) flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/common/spares.tcl $$($(1)_SCRIPTS) constraints/$(1).sdc FORCE
 	$$(call input_hash,$$(call place_and_route,$(1),flow/common/floorplan.tcl))
 
 build/$(1)/floorplan.odb build/$(1)/floorplan.def &: build/$(1)/floorplan.hash

@@ -39,6 +39,30 @@ check_setup -verbose > $report
 set channel [open $report]
 set gaps [string trim [read $channel]]
 close $channel
+
+# SPARE FLOPS
+# A spare flop's clock pin is tied off, so the timer lists it as unclocked.
+# Those pins are counted here and are no gap.
+set lines {}
+set spare_clocks 0
+foreach line [split $gaps \n] {
+    if {[regexp {^\s+spare_g\d+_\w+/CLK$} $line]} {
+        incr spare_clocks
+    } else {
+        lappend lines $line
+    }
+}
+set kept {}
+foreach line $lines next [lrange $lines 1 end] {
+    if {[string match "Warning: There are * unclocked register/latch pins." $line] && ![string match "  *" $next]} {
+        continue
+    }
+    lappend kept $line
+}
+set gaps [string trim [join $kept \n]]
+if {$spare_clocks} {
+    puts "spare flops: $spare_clocks clock pins tied off"
+}
 if {$gaps ne ""} {
     puts $gaps
     lappend failures "the timer finds gaps in the constraints (see $report)"

@@ -20,6 +20,13 @@ source $level_dir/pins.tcl
 source $level_dir/pdn.tcl
 global_connect
 
+# SPARE CELLS
+# Only a level whose settings ask for them gets spare cells. They are fixed
+# here, before the first global placement.
+if {[info exists spare_groups]} {
+    source $flow_dir/common/spares.tcl
+}
+
 # RESULTS
 report_design_area
 write_db $build_dir/floorplan.odb

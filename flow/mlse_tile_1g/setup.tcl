@@ -12,6 +12,24 @@ set synth_sdc_file constraints/mlse_tile.sdc
 # The grade keeps release 1.0's outline, pins and grid.
 set outline_def build/mlse_tile/final.def
 
+# SPARE CELLS
+# Groups of 16 cells, about 1% of the placed tile's 17,900 cells. The library
+# has no multiplexer, so AO22 with one of the inverters on its select serves
+# as a 2:1 mux. XOR2 is kept for polarity changes such as release 1.1's.
+set spare_groups {bit_slices 7 ram_pins 4}
+set spare_mix {
+    SDFHx1_ASAP7_75t_L  2
+    INVx2_ASAP7_75t_L   3
+    BUFx2_ASAP7_75t_L   2
+    NAND2x1_ASAP7_75t_L 2
+    NOR2x1_ASAP7_75t_L  2
+    AOI21x1_ASAP7_75t_L 1
+    OAI21x1_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L  1
+    XOR2x1_ASAP7_75t_L  1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+
 # PLACEMENT
 # Setup repair at placement may take SLVT, whose share is counted after the
 # clock tree as in the release.
