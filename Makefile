@@ -432,16 +432,19 @@ views:
 # The grid script writes the bump feed points. They are kept at the end of the
 # top's sign-off configuration, below the marker line, because CI reads that
 # file before any top layout exists. The check fails when the two differ.
+# The ECO and the 1 GHz grade keep release 1.0's grid, and the grade's
+# floorplan runs the same grid script on the same outline, so the release's
+# feed points serve all three configurations.
 TOP_SOURCES := build/mlse_top/power_sources.toml
-TOP_SIGNOFF := signoff/mlse_top.toml
+TOP_SIGNOFF := signoff/mlse_top.toml signoff/$(ECO).toml signoff/mlse_top_1g.toml
 mlse_top-power-sources: build/mlse_top/floorplan.odb
-	for file in $(TOP_SIGNOFF) signoff/$(ECO).toml; do \
+	for file in $(TOP_SIGNOFF); do \
 	    { sed -n '1,/^# POWER SOURCES/p' $$file; cat $(TOP_SOURCES); } > $$file.new; \
 	    mv $$file.new $$file; \
 	done
 
 mlse_top-power-check: build/mlse_top/floorplan.odb
-	for file in $(TOP_SIGNOFF) signoff/$(ECO).toml; do \
+	for file in $(TOP_SIGNOFF); do \
 	    grep -q '^# POWER SOURCES' $$file; \
 	    sed '1,/^# POWER SOURCES/d' $$file | diff -q - $(TOP_SOURCES) \
 	        || { echo "$$file has other power sources than $(TOP_SOURCES): run make mlse_top-power-sources"; exit 1; }; \
