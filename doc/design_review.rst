@@ -328,3 +328,163 @@ written to that text.
      - The rule holds without a write at edge 1, and the blocks in between
        may have the value of that write.
      - Testbench run ``polarity_reset``.
+
+Review of the 1 GHz grade
+-------------------------
+
+The plan of the 1 GHz grade (the timing plan and the floorplan notes' grade
+section), its limits, constraints and flow settings were reviewed before the
+grade's layout runs of record, by a reviewer who had no part in them. The
+first trial placements and the synthesis trials of the timing plan came
+before it. Rows 44 to 46 are the findings of the review of the plan and the
+grade's limits that came before the grade's work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - The SLVT recovery read the slack of a cell's first output only. A full
+       adder went to LVT on +19.8 ps at CON while its SN output, on the
+       worst path, had +6.3 ps, and the placement ended at +6.3 ps under a
+       15 ps margin.
+     - major
+     - The recovery takes the least slack over every output, and then gives
+       SLVT back to cells on the worst path until it holds the margin or
+       the slack it had before the pass.
+     - Run 014: each stage's "vt recovery" line gives the worst slack before
+       and after.
+   * - 32
+     - The recovery also swapped the tile's clock-tree buffers, which carry
+       a data slack too: 59 of 80 tree buffers went to LVT, and the tile's
+       flop arrivals spread over 40.6 ps at SS against 14.1 ps in the
+       release.
+     - major
+     - Cells with a pin on a clock net are left out of the recovery.
+     - Run 014: the tree's buffers stay SLVT; the grade's clock check.
+   * - 33
+     - The project's checks named the release's files: flat timing read
+       the release's SDC at 1,136 ps, the clock report the release tile's
+       views, the utilization item the release's floorplan and the IR
+       split the release tile's report. A grade tile missing 1 ns by 100 ps
+       would have read +36 ps and passed.
+     - major
+     - A grade set of the checks, with the grade's constraints, views,
+       layouts and reports, in a folder of its own (``make grade-checks``).
+     - Run 014, the grade's checks.
+   * - 34
+     - The grade repaired hold to 7 ps, which sign-off and flat timing read
+       up to 0.6 and 0.5 ps lower, under the release's +7.2 ps; at the top,
+       a new path could end near +7 ps against the release's +11.4 ps.
+     - minor
+     - Hold is repaired to 8.5 ps in the tile's ECO stage and 12 ps in the
+       top's.
+     - Run 014: hold at FF of both grade configurations and flat.
+   * - 35
+     - The plan's last lever, useful skew within the tile's 25 ps, has no
+       room: the tile's tree already keeps 29 ps of reserve against that
+       limit.
+     - minor
+     - Useful skew is dropped from the plan (timing plan, "The tile's
+       loop").
+     - Not needed: run 014 met the period without it.
+   * - 36
+     - The plan had no scheme for the spare cells. A spare scan flop on
+       ``clk`` would be stitched into a chain and cut it in shift, and one
+       with its clock tied off would fail the chain item and show as
+       unclocked.
+     - major
+     - Spare flops have every input tied low, the clock too, and are
+       fixed before placement and named ``spare_*``, so the stitch, which
+       takes the flops of ``clk``, passes them by. The placement check
+       counts their clock pins apart, and the sign-off items that see them
+       list them (timing plan, "Spare cells"; integration notes).
+     - Run 014: chains hold the same 2,753 and 4,680 flops; scan shift of
+       the grade's layouts.
+   * - 37
+     - Spares "along the channels" would stand in the keep-outs between the
+       tiles of a row, and fixed spares in a register row of the bit-slice
+       grid would push its registers east.
+     - minor
+     - At the top the spares stand in the regions of the register port,
+       the framer, the stream inputs and the sequencer and at the mouths of
+       the middle channel, clear of the tree's centre line. In the tile
+       they stand on the grid's logic rows, which hold no register.
+     - Run 014: the floorplan check's keep-out item and the bit-slice check
+       on the grade's layouts.
+   * - 38
+     - The kit has no 2:1 multiplexer, and the flow bars the smallest sizes.
+     - low
+     - AO22x1 with an inverter on its select serves as the mux; every spare
+       is an LVT cell of a size the flow allows (integration notes).
+     - ``scripts/spare_cells.py`` lists each group's mix.
+   * - 39
+     - About 1% of spare cells adds about 0.5 points to the tile's
+       utilization, half the growth the band leaves, and the cell figures
+       left them out.
+     - low
+     - The spares are placed before the floorplan's DEF is written, so the
+       utilization item and every cell figure count them.
+     - Run 014: the floorplan check's utilization item.
+   * - 40
+     - The testbench toggles ``clk`` every half period at 1 ps resolution,
+       so 1.003 ns runs at 1.002 ns: the register clock's phase moves 20 ps
+       a cycle, not 30, and its edges meet ``clk``'s every 5.01 us.
+     - low
+     - The grade keeps 1.003 ns as its plan gives it, and the run records
+       give the figures at 1.002 ns. The run ``polarity_reset`` fails there
+       (its placed write lands 0.74 ns early, inside the window it must
+       clear) and is listed open; it passes at 1.002 and 1.004 ns.
+     - Sign-off's bench item of ``mlse_top_1g`` (open, listed).
+   * - 41
+     - The loop table in the timing plan took the pessimism removed off the
+       capture clock, so its rows added to -91.3 ps, not -72.4 ps.
+     - low
+     - The row reads 113.7 + 9.5 = 123.2 ps.
+     - The rows add to the timing session's -72.3 ps.
+   * - 42
+     - The grade's constraints left ``grade_period`` set, so a later read of
+       the release's file in the same session got 1,000 ps.
+     - low
+     - The grade's files unset it after reading the release's.
+     - The grade's and release's timing reports give 1,000 and 1,136 ps.
+   * - 43
+     - A top configuration copied from the release's would time and merge
+       the grade's top with the release tile's views and power.
+     - low
+     - The grade's configurations name the grade tile's LEF, GDS and
+       Liberty, and the grade's own SDC files.
+     - The ``levels`` item of the grade's top configuration.
+   * - 44
+     - Outline and pins not held: limits that only cap the die area 2% above
+       release 1.0's let a grade whose synthesis comes out 2% larger grow to
+       55.30 x 77.22 um (tile) and 559.4 x 275.1 um (top), moving the east
+       and north pins.
+     - major
+     - The locked outline goals hold release 1.0's die area from both
+       sides, each grade configuration keeps ports, pins, pin order and
+       outline against release 1.0's final DEF, and the floorplan reads
+       that outline.
+     - The frozen and goals items of both grade configurations and the
+       floorplan check.
+   * - 45
+     - The cell ceilings of 52,000 and 35,000 would let the synthesized
+       grade grow far past the released 14,880 and 10,545 cells.
+     - minor
+     - No change: they stay at twice each level's estimate. The fixed
+       outline and the utilization band hold the growth.
+     - The floorplan check's utilization item.
+   * - 46
+     - At 1.000 ns the testbench's 10 ns register clock keeps one phase
+       against ``clk``, so the polarity runs cannot place their writes and
+       each crossing and reset run sees one phase.
+     - major
+     - The grade's testbench runs at 1.003 ns. The locked testbench cannot
+       yet refuse a period that divides the register period, which stays a
+       weakness of the testbench.
+     - The grade's bench item, every run at 1.003 ns (see row 40).

@@ -388,6 +388,35 @@ Top of run 010 with u_sample_ram_4 moved 13 um      fail      1 failed
   further west
 ==================================================  ========  ==============
 
+1 GHz grade
+-----------
+
+The grade keeps release 1.0's floorplan at both levels, so that it drops
+into the same place in the chip. Its floorplan stages read the die and the
+core margin from release 1.0's final DEF of each level rather than deriving
+them from the synthesized area, and the rest of the floorplan comes from
+the release's own hooks (pins, tile and RAM places, regions, power grid,
+bit-slice grid).
+
+======================  ==========================  ============================
+Item                    Tile                        Top
+======================  ==========================  ============================
+Die                     54.864 x 76.410 um          555.984 x 273.510 um
+Core margin             1.08 um                     2.16 um
+Outline goal (locked)   4,192.0 to 4,192.3 um2      152,060 to 152,075 um2
+Netlist                 release, 14,880 cells       release 1.1's RTL at 1 ns
+Utilization at outline  58.05%                      (set by tiles and RAMs)
+======================  ==========================  ============================
+
+The top's floorplan still derives the die from the tile and RAM sizes, the
+channels and the bands, and fails unless that equals release 1.0's outline,
+because every tile and RAM place follows from the same numbers.
+
+With the outline fixed, the utilization band of 57% to 59% leaves synthesis
+about 1.6% of growth. Synthesis of the tile at 1,000 ps grew the cell area by
+7.9%, which would have put the tile near 62%, so the tile keeps the release's
+netlist and meets the grade's period in the layout (see the timing plan).
+
 Open items
 ----------
 
