@@ -354,6 +354,23 @@ grade:
 	$(MAKE) GRADE_VIEWS_FROM=final mlse_tile_1g-gds mlse_tile_1g-views
 	$(MAKE) GRADE_VIEWS_FROM=final mlse_top_1g-gds
 
+# The project's checks on the grade's layouts, in a folder of their own, with
+# the grade's constraints and tile views from its levels' settings. The reset
+# test runs at the period of the grade's constraints. Every check runs when
+# one fails, so that a run shows all of them.
+GRADE_PERIOD_PS := $(shell sed -n 's/^set grade_period \([0-9.]*\).*/\1/p' constraints/mlse_top_1g.sdc)
+GRADE_CHECKS := CHECKS_DIR=build/checks_mlse_top_1g CHECK_TILE_LEVEL=mlse_tile_1g CHECK_TOP_LEVEL=mlse_top_1g \
+	CHECK_TILE_NETLIST=build/mlse_tile_1g/final.v CHECK_TOP_NETLIST=build/mlse_top_1g/final.v \
+	XPROP_TILE_NETLIST=build/mlse_tile_1g/synth.v XPROP_TOP_NETLIST=build/mlse_top_1g/synth.v XPROP_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	FLAT_TILE_SPEF=build/mlse_tile_1g/final.spef FLAT_TOP_SPEF=build/mlse_top_1g/final.spef \
+	TARGETS_TILE_DEF=build/mlse_tile_1g/final.def TARGETS_TOP_DEF=build/mlse_top_1g/final.def \
+	IR_TILE_REPORT=build/signoff/mlse_tile_1g/report.json IR_TOP_REPORT=build/signoff/mlse_top_1g/report.json \
+	CLOCK_DB=build/mlse_top_1g/final.odb CLOCK_TILE_LIB=build/mlse_tile_1g/mlse_tile_SS.lib
+
+.PHONY: grade-checks
+grade-checks:
+	$(MAKE) --keep-going $(GRADE_CHECKS) checks check-floorplan check-bitslice
+
 # ABSTRACT AND TIMING MODEL OF THE ECO
 ECO_MODEL := $(ECO_DIR)/mlse_top.lef $(foreach corner,SS FF TT,$(ECO_DIR)/mlse_top_$(corner).lib)
 $(ECO_DIR)/abstract.hash: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(COMMON) flow/common/final.tcl $(mlse_top_eco1_SCRIPTS) constraints/mlse_top.sdc $(TILE_VIEWS) FORCE
@@ -370,11 +387,13 @@ $(ECO_MODEL) &: $(ECO_DIR)/abstract.hash
 # constraints of each mode and the netlists come from the final layout, and
 # the GDS, the SPEF, the abstracts and the timing models are those of the
 # builds above. Release 1.0's views are built by make views at its commit.
+# make views then does the same for the 1 GHz grade in build/views_1g.
 VIEW_DIR := build/views
+GRADE_VIEW_DIR := build/views_1g
 VIEW_BUILD_mlse_tile := mlse_tile
 VIEW_BUILD_mlse_top := $(ECO)
 
-# $(call view_rules,NAME,BUILD): the views of NAME from build/BUILD
+# $(call view_rules,NAME,BUILD,FOLDER): the views of NAME from build/BUILD in FOLDER
 define view_rules
 build/$(2)/handoff.hash: build/$(2)/final.odb build/$(2)/final.spef $(COMMON) flow/common/views.tcl $$($(2)_SDC) FORCE
 	$$(call input_hash,$$(call place_and_route,$(2),flow/common/views.tcl))
@@ -384,49 +403,79 @@ build/$(2)/$(1).v build/$(2)/$(1)_physical.v build/$(2)/$(1)_func.sdc build/$(2)
 	    $$(call logged,build/$(2)/handoff_$$$$mode.log,TIMING_MODE=$$$$mode $$(call place_and_route,$(2),flow/common/views.tcl)); \
 	done
 
-$(1)_VIEWS := $$(addprefix $(VIEW_DIR)/$(1),.gds .spef .lef _SS.lib _TT.lib _FF.lib .v _physical.v _func.sdc _shift.sdc)
-$(VIEW_DIR)/$(1).gds: build/$(2)/final.gds
+$(2)_VIEWS := $$(addprefix $(3)/$(1),.gds .spef .lef _SS.lib _TT.lib _FF.lib .v _physical.v _func.sdc _shift.sdc)
+$(3)/$(1).gds: build/$(2)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(VIEW_DIR)/$(1).spef: build/$(2)/final.spef
+$(3)/$(1).spef: build/$(2)/final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$$(filter-out %.gds %.spef,$$($(1)_VIEWS)): $(VIEW_DIR)/%: build/$(2)/%
+$$(filter-out %.gds %.spef,$$($(2)_VIEWS)): $(3)/%: build/$(2)/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level),$(VIEW_BUILD_$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level),$(VIEW_BUILD_$(level)),$(VIEW_DIR))))
 $(ECO_DIR)/handoff.hash: $(mlse_top_eco1_SCRIPTS) $(TILE_VIEWS)
 
-# Every view is read back in sessions that see only build/views. The check
-# fails on a missing view, a read error, an unconstrained port or endpoint,
-# and a timing model whose port slacks stray from the netlist's.
+# Every view is read back in sessions that see only the views' folder. The
+# check fails on a missing view, a read error, an unconstrained port or
+# endpoint, and a timing model whose port slacks stray from the netlist's.
+# Each folder's rule gives the final DEFs and sign-off runs to compare with.
 VIEW_CHECK := flow/common/views_check.tcl scripts/views_check.py tools/tools.mk
-$(VIEW_DIR)/check.rpt: $(mlse_tile_VIEWS) $(mlse_top_VIEWS) $(VIEW_CHECK) flow/common/platform.tcl
-	rm -rf $(VIEW_DIR)/check $@
-	mkdir -p $(VIEW_DIR)/check
+$(VIEW_DIR)/check.rpt: $(mlse_tile_VIEWS) $(mlse_top_eco1_VIEWS)
+$(VIEW_DIR)/check.rpt: VIEW_REPORT = $(foreach level,$(LEVELS),build/$(VIEW_BUILD_$(level))/final.def)
+$(VIEW_DIR)/check.rpt $(GRADE_VIEW_DIR)/check.rpt: $(VIEW_CHECK) flow/common/platform.tcl
+	rm -rf $(@D)/check $@
+	mkdir -p $(@D)/check
 	for level in $(LEVELS); do \
-	    python3 scripts/views_check.py wrapper $(VIEW_DIR)/$$level.v $(VIEW_DIR)/check/$${level}_wrapper.v; \
+	    python3 scripts/views_check.py wrapper $(@D)/$$level.v $(@D)/check/$${level}_wrapper.v; \
 	    $(call views_session,$${level},physical,SS); \
 	    for corner in SS TT FF; do \
 	        for mode in func shift; do $(call views_session,$${level},$${mode},$${corner}); done; \
-	        python3 scripts/views_check.py convert $(VIEW_DIR)/$${level}_func.sdc $(VIEW_DIR)/check/$${level}_func_$$corner.tsv \
-	            $(VIEW_DIR)/check/$${level}_explicit_$$corner.sdc $(VIEW_DIR)/check/$${level}_model_$$corner.sdc; \
+	        python3 scripts/views_check.py convert $(@D)/$${level}_func.sdc $(@D)/check/$${level}_func_$$corner.tsv \
+	            $(@D)/check/$${level}_explicit_$$corner.sdc $(@D)/check/$${level}_model_$$corner.sdc; \
 	        $(call views_session,$${level},explicit,$${corner}); \
 	        $(call views_session,$${level},model,$${corner}); \
 	    done; \
 	done
-	$(PYTHON_EXE) scripts/views_check.py report $(VIEW_DIR) $(foreach level,$(LEVELS),build/$(VIEW_BUILD_$(level))/final.def) > $@.new \
+	$(PYTHON_EXE) scripts/views_check.py report $(@D) $(VIEW_REPORT) > $@.new \
 	    || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
-# $(call views_session,LEVEL,KIND,CORNER)
-views_session = $(call logged,$(VIEW_DIR)/check/$(1)_$(2)_$(3).log,CHECK_KIND=$(2) VIEW_CORNER=$(3) $(call place_and_route,$(1),flow/common/views_check.tcl))
+# $(call views_session,LEVEL,KIND,CORNER), in the folder of the check's target
+views_session = $(call logged,$(@D)/check/$(1)_$(2)_$(3).log,$(if $(VIEW_SESSION_FOLDER),VIEWS_DIR=$(VIEW_SESSION_FOLDER) )CHECK_KIND=$(2) VIEW_CORNER=$(3) $(call place_and_route,$(1),flow/common/views_check.tcl))
 
+# VIEWS OF THE 1 GHZ GRADE
+# Its modules keep the release's names, so its views have a folder of their
+# own. The tile's abstract and timing views are those that the grade's top
+# reads, and the top's are written like the ECO's. The read-back compares
+# the output ports with the grade's own sign-off runs.
+GRADE_MODEL := build/mlse_top_1g/mlse_top.lef $(foreach corner,SS FF TT,build/mlse_top_1g/mlse_top_$(corner).lib)
+build/mlse_top_1g/abstract.hash: build/mlse_top_1g/final.odb build/mlse_top_1g/final.spef $(COMMON) flow/common/final.tcl $(mlse_top_1g_SCRIPTS) $(mlse_top_1g_SDC) $(GRADE_TILE_VIEWS) FORCE
+	$(call input_hash,$(call place_and_route,mlse_top_1g,flow/common/final.tcl))
+
+$(GRADE_MODEL) &: build/mlse_top_1g/abstract.hash
+	for corner in SS FF TT; do \
+	    $(call logged,build/mlse_top_1g/abstract_$$corner.log,VIEW_CORNER=$$corner $(call place_and_route,mlse_top_1g,flow/common/final.tcl)); \
+	done
+
+$(eval $(call view_rules,mlse_tile,mlse_tile_1g,$(GRADE_VIEW_DIR)))
+$(eval $(call view_rules,mlse_top,mlse_top_1g,$(GRADE_VIEW_DIR)))
+build/mlse_tile_1g/handoff.hash: $(mlse_tile_1g_SCRIPTS)
+build/mlse_top_1g/handoff.hash: $(mlse_top_1g_SCRIPTS) $(GRADE_TILE_VIEWS)
+$(GRADE_VIEW_DIR)/check.rpt: $(mlse_tile_1g_VIEWS) $(mlse_top_1g_VIEWS)
+$(GRADE_VIEW_DIR)/check.rpt: VIEW_REPORT = $(foreach level,$(GRADE_LEVELS),build/$(level)/final.def) $(GRADE_LEVELS)
+$(GRADE_VIEW_DIR)/check.rpt: VIEW_SESSION_FOLDER = $(GRADE_VIEW_DIR)
+
+.PHONY: grade-views grade-views-files
 views-files: $(VIEW_DIR)/check.rpt
+grade-views-files: $(GRADE_VIEW_DIR)/check.rpt
 views:
 	$(MAKE) TILE_VIEWS_FROM=final views-files
+	$(MAKE) GRADE_VIEWS_FROM=final grade-views-files
+grade-views:
+	$(MAKE) GRADE_VIEWS_FROM=final grade-views-files
 
 # POWER SOURCES OF THE TOP
 # The grid script writes the bump feed points. They are kept at the end of the

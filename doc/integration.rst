@@ -71,6 +71,13 @@ File                           Contents
 ``LEVEL`` is ``mlse_tile`` or ``mlse_top``. The kit's extraction rules have
 one corner, so one SPEF serves SS, TT and FF, as it does at sign-off.
 
+The same command writes the views of the 1 GHz grade into ``build/views_1g``,
+from the grade's final databases, and reads them back there in the same way.
+The grade keeps the module names, so its files have the names above. Its
+constraints time ``clk`` at 1,000 ps. The flops of its spare-cell groups
+(``spare_*``) have their clock pins tied, and the read-back lists those pins
+apart instead of counting them as unclocked.
+
 The timing models carry no derate. The block was signed off with 5% OCV
 (0.95 early, 1.05 late) on every cell and net, the tile's model included, and
 the chip's timing should apply the same to ``mlse_top``'s model. The

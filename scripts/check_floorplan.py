@@ -20,6 +20,8 @@ TOP_CHAINS = 9
 CLOCK_PIN_SLACK_UM = 1.0                 # tile clock pin from the middle of the inner edge
 CLOCK_ENTRY_UM = 10.0                    # top clock and reset pins from the southwest corner
 PHYSICAL_CLASSES = {"CORE WELLTAP", "ENDCAP PRE", "ENDCAP POST", "CORE SPACER", "CORE ANTENNACELL"}
+FLOPS = re.compile(r"(ASYNC_DFF|DFF|SDF)\w*_ASAP7_75t_\w+$")
+SPARE = re.compile(r"(^|[./\\])spare_")    # spare-cell groups, by instance name
 
 ORIENTATION_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
                      "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
@@ -185,6 +187,37 @@ def trace_chains(layout, chains):
     return results
 
 
+# FLOPS OFF THE CHAINS
+# Spare flops are on no chain by design. They are listed with the source of
+# their clock pin, and any other flop on no chain fails.
+def clock_source(layout, by_pin, instance):
+    net = by_pin.get((instance, "CLK"))
+    if net is None:
+        return "unconnected"
+    for other, _ in layout.nets.get(net, []):
+        master = layout.components.get(other, ("",))[0]
+        if master.startswith(("TIELO", "TIEHI")):
+            return f"tied {'low' if master.startswith('TIELO') else 'high'} by {other}"
+    return f"on net {net}"
+
+
+def check_unchained(report, layout, chained):
+    flops = [name for name, (master, _, _, _) in layout.components.items() if FLOPS.match(master)]
+    off = [name for name in flops if name not in chained]
+    spare = [name for name in off if SPARE.search(name)]
+    missing = [name for name in off if not SPARE.search(name)]
+    text = f"{len(flops)} flops, {len(missing)} on no chain" + (f", such as {missing[0]}" if missing else "")
+    if spare:
+        text += f", besides {len(spare)} spare flops on none"
+    report.item(not missing, text)
+    if spare:
+        by_pin = {(instance, pin): net for net, connections in layout.nets.items() for instance, pin in connections}
+        for name in spare[:10]:
+            print(f"       spare {name}: on no chain, clock {clock_source(layout, by_pin, name)}")
+        if len(spare) > 10:
+            print(f"       and {len(spare) - 10} more spare flops")
+
+
 # CHECKS
 class Report:
     def __init__(self):
@@ -196,7 +229,7 @@ class Report:
             self.failures += 1
 
 
-def check_tile(report, root, floorplan, placed, masters):
+def check_tile(report, root, level, floorplan, placed, masters):
     print(f"tile: {placed.path}")
     core = sum(length * masters[site][1] for site, _, _, length in floorplan.rows)
     cells = sum(masters[master][0] * masters[master][1]
@@ -236,23 +269,21 @@ def check_tile(report, root, floorplan, placed, masters):
     report.item(supply_layers <= set(TILE_LAYERS), f"supply layers {sorted(supply_layers)} within M1 to M6")
     signal_layers = set().union(*placed.net_layers.values()) if placed.net_layers else set()
     report.item(signal_layers <= set(TILE_LAYERS), f"signal wiring on {sorted(signal_layers) or 'no layer yet'}")
-    low, high = settings(root, "mlse_tile", "min_routing_layer"), settings(root, "mlse_tile", "max_routing_layer")
+    low, high = settings(root, level, "min_routing_layer"), settings(root, level, "max_routing_layer")
     report.item(high == ["M6"] and low[0] in TILE_LAYERS, f"flow routes the tile on {low[0]} to {high[0]}")
-    flow_pins = settings(root, "mlse_tile", "pin_layers")
+    flow_pins = settings(root, level, "pin_layers")
     report.item(set(flow_pins) <= set(TILE_LAYERS), f"flow pin layers {flow_pins}")
 
     chains = trace_chains(placed, TILE_CHAINS)
-    flops = [name for name, (master, _, _, _) in placed.components.items() if master.startswith("SDFH")]
     chained = set()
     for chain, (path, end) in chains.items():
         chained.update(path)
         report.item(end == f"scan_out[{chain}]" and path,
                     f"chain {chain}: {len(path)} cells from scan_in[{chain}] to {end}")
-    missing = [name for name in flops if name not in chained]
-    report.item(not missing, f"{len(flops)} scan flops, {len(missing)} on no chain" + (f", such as {missing[0]}" if missing else ""))
+    check_unchained(report, placed, chained)
 
 
-def check_top(report, root, layout, masters):
+def check_top(report, root, level, layout, masters):
     print(f"top: {layout.path}")
     width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
     ratio = width / height
@@ -370,19 +401,22 @@ def check_top(report, root, layout, masters):
     upper = {net for net, layers in layout.special_layers.items() if layers & set(SUPPLY_ONLY_LAYERS)}
     report.item(upper <= SUPPLY_NETS and upper,
                 f"M8 and M9 carry {sorted(upper) or 'nothing'}")
-    high = settings(root, "mlse_top", "max_routing_layer")
+    high = settings(root, level, "max_routing_layer")
     report.item(high == ["M7"], f"flow routes the top up to {high[0]}")
-    flow_pins = settings(root, "mlse_top", "pin_layers")
+    flow_pins = settings(root, level, "pin_layers")
     report.item(set(flow_pins) <= set(TOP_LAYERS), f"flow pin layers {flow_pins}")
 
     chained = sum(1 for net in layout.nets.values() for instance, pin in net if pin == "SI")
     if chained:
         chains = trace_chains(layout, TOP_CHAINS)
+        chained = set()
         for chain, (path, end) in chains.items():
+            chained.update(path)
             visited = [number[name] for name in path if name in tiles]
             expected = list(range(16)) if chain < 8 else []
             report.item(end == f"scan_out[{chain}]" and visited == expected,
                         f"chain {chain}: {len(path)} cells to {end}, through tiles {visited or 'none'}")
+        check_unchained(report, layout, chained)
     else:
         print("       scan chains not stitched in this layout, so the chains are judged on the placed top")
 
@@ -390,11 +424,15 @@ def check_top(report, root, layout, masters):
 def main():
     parser = argparse.ArgumentParser(description="floorplan targets of both levels")
     parser.add_argument("--root", default=".")
-    parser.add_argument("--tile-floorplan", default="build/mlse_tile/floorplan.def")
-    parser.add_argument("--tile", default="build/mlse_tile/place.def")
+    parser.add_argument("--tile-level", default="mlse_tile", help="flow level of the tile, whose build folder gives the defaults")
+    parser.add_argument("--top-level", default="mlse_top", help="flow level of the top")
+    parser.add_argument("--tile-floorplan", help="default: the tile's floorplan.def")
+    parser.add_argument("--tile", help="default: the tile's place.def")
     parser.add_argument("--top", default=None, help="default: the placed top, else its floorplan")
-    parser.add_argument("--tile-lef", default="build/mlse_tile/mlse_tile.lef")
+    parser.add_argument("--tile-lef", help="default: the tile's mlse_tile.lef")
     arguments = parser.parse_args()
+    tile_build = f"build/{arguments.tile_level}"
+    top_build = f"build/{arguments.top_level}"
 
     root = arguments.root
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -403,15 +441,16 @@ def main():
     try:
         lefs = [os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
                 if name.startswith(("asap7sc7p5t_28", "fakeram7_64x256", "fakeram7_256x32"))]
-        masters = read_lef_sizes(lefs + [os.path.join(root, arguments.tile_lef)])
+        masters = read_lef_sizes(lefs + [os.path.join(root, arguments.tile_lef or f"{tile_build}/mlse_tile.lef")])
         top = arguments.top
         if top is None:
-            top = "build/mlse_top/place.def"
+            top = f"{top_build}/place.def"
             if not os.path.exists(os.path.join(root, top)):
-                top = "build/mlse_top/floorplan.def"
-        check_tile(report, root, Def(os.path.join(root, arguments.tile_floorplan)),
-                   Def(os.path.join(root, arguments.tile)), masters)
-        check_top(report, root, Def(os.path.join(root, top)), masters)
+                top = f"{top_build}/floorplan.def"
+        check_tile(report, root, arguments.tile_level,
+                   Def(os.path.join(root, arguments.tile_floorplan or f"{tile_build}/floorplan.def")),
+                   Def(os.path.join(root, arguments.tile or f"{tile_build}/place.def")), masters)
+        check_top(report, root, arguments.top_level, Def(os.path.join(root, top)), masters)
     except (OSError, KeyError, AttributeError, RuntimeError, ValueError, TypeError) as error:
         print(f"check_floorplan: FAIL, cannot run: {type(error).__name__}: {error}")
         return 1

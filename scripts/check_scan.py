@@ -9,6 +9,9 @@ BUFFER_CELLS = re.compile(r"(BUF|HB\dx)\w*_ASAP7_75t_\w+$")
 INVERTER_CELLS = re.compile(r"INV\w*_ASAP7_75t_\w+$")
 PHYSICAL_CELLS = re.compile(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 SCAN_FLOPS = re.compile(r"SDFH\w*_ASAP7_75t_\w+$")
+FLOPS = re.compile(r"(ASYNC_DFF|DFF|SDF)\w*_ASAP7_75t_\w+$")
+TIE_CELLS = re.compile(r"TIE(LO|HI)\w*_ASAP7_75t_\w+$")
+SPARE = re.compile(r"(^|[./\\])spare_")    # spare-cell groups, by instance name
 LINK_DEPTH = 64                          # buffers and inverters allowed in one link of a chain
 EXTRA_BITS = 256                         # pattern bits seen at every scan_out after the fill
 
@@ -160,13 +163,14 @@ class Tracer:
         return sinks[0]
 
     def chain(self, module_name, index):
-        """Flops and inversions from scan_in[index] to scan_out[index] of a module."""
+        """Flops, by hierarchical name, and inversions from scan_in[index] to scan_out[index] of a module."""
         key = (module_name, index)
         if key in self.cache:
             return self.cache[key]
         module = self.modules[module_name]
         net = f"scan_in[{index}]"
-        flops = inversions = 0
+        flops = []
+        inversions = 0
         for _ in range(10 ** 6):
             kind, name, detail, link_inversions = self.link(module, net, f"scan_in[{index}]")
             inversions += link_inversions
@@ -175,7 +179,7 @@ class Tracer:
                     raise NetlistError(f"{module_name}: scan_in[{index}] ends at {name}")
                 break
             if kind == "flop":
-                flops += 1
+                flops.append(name)
                 inversions += 1
                 net = detail["QN"][0]
             else:
@@ -183,13 +187,65 @@ class Tracer:
                 width = len(pins["scan_in"])
                 block_index = width - 1 - position
                 block_flops, block_inversions = self.chain(cell, block_index)
-                flops += block_flops
+                flops += [f"{name}/{flop}" for flop in block_flops]
                 inversions += block_inversions
                 net = pins["scan_out"][position]
         else:
             raise NetlistError(f"{module_name}: scan_in[{index}] loops")
         self.cache[key] = (flops, inversions)
         return flops, inversions
+
+
+# FLOPS OFF THE CHAINS
+def all_flops(modules, module_name, prefix=""):
+    """Every flop below a module by hierarchical name, with its module and pins."""
+    found = {}
+    for cell, name, pins in modules[module_name].instances:
+        if FLOPS.match(cell):
+            found[prefix + name] = (module_name, pins)
+        elif cell in modules:
+            found.update(all_flops(modules, cell, f"{prefix}{name}/"))
+    return found
+
+
+def clock_source(modules, module_name, pins, ties):
+    """What drives a flop's clock pin, for the list of spare flops."""
+    nets = pins.get("CLK") or []
+    if not nets:
+        return "unconnected"
+    if nets[0].startswith("'"):
+        return f"tied to {nets[0][1:]}"
+    if module_name not in ties:
+        ties[module_name] = {}
+        for cell, name, cell_pins in modules[module_name].instances:
+            level = TIE_CELLS.match(cell)
+            if level:
+                for net in cell_pins.get("H" if level.group(1) == "HI" else "L", []):
+                    ties[module_name][net] = f"tied {'high' if level.group(1) == 'HI' else 'low'} by {name}"
+    return ties[module_name].get(nets[0], f"on net {nets[0]}")
+
+
+def account_flops(modules, top, chains, path):
+    """Writes every flop on no chain to a file, spare flops apart from the rest."""
+    flops = all_flops(modules, top)
+    chained = {name for names, _ in chains for name in names}
+    ties = {}
+    spare, missed = [], []
+    for name in sorted(set(flops) - chained):
+        module_name, pins = flops[name]
+        entry = (name, clock_source(modules, module_name, pins, ties))
+        (spare if SPARE.search(name.rsplit("/", 1)[-1]) else missed).append(entry)
+    spare_chained = sum(1 for name in chained if SPARE.search(name.rsplit("/", 1)[-1]))
+    with open(path, "w") as handle:
+        handle.write(f"flops {len(flops)}\nchained {len(chained)}\nspare_chained {spare_chained}\n")
+        for kind, entries in (("spare", spare), ("missed", missed)):
+            for name, source in entries:
+                handle.write(f"{kind} {name} clock {source}\n")
+    print(f"flops: {len(flops)}, {len(chained)} on a chain, {len(spare)} spare and {len(missed)} others on none")
+    for name, source in spare[:20]:
+        print(f"  spare {name}: on no chain, clock {source}")
+    for name, source in missed[:20]:
+        print(f"  missed {name}: on no chain, clock {source}")
 
 
 # TESTBENCH
@@ -295,8 +351,10 @@ def prepare(arguments):
     tracer = Tracer(modules)
 
     # scan_in[c] is bit c, and the list of bits is msb first
-    chains = [tracer.chain(arguments.top, chain) for chain in range(width)]
+    traced = [tracer.chain(arguments.top, chain) for chain in range(width)]
+    chains = [(len(flops), inversions) for flops, inversions in traced]
     os.makedirs(arguments.out, exist_ok=True)
+    account_flops(modules, arguments.top, traced, os.path.join(arguments.out, "flops.txt"))
     with open(os.path.join(arguments.out, "chains.txt"), "w") as handle:
         for chain, (flops, inversions) in enumerate(chains):
             handle.write(f"{chain} {flops} {inversions}\n")
@@ -331,10 +389,25 @@ def judge(arguments):
             failures.append(f"chain {chain}: {wrong} wrong and {unknown} unknown of {bits} bits")
     lengths = sorted(chains.values())
     summary = f"{len(chains)} chains of {lengths[0]} to {lengths[-1]} flops" if lengths else "no chains"
+
+    # Spare flops are on no chain by design and are listed in flops.txt.
+    with open(os.path.join(arguments.out, "flops.txt")) as handle:
+        rows = [line.split(None, 2) for line in handle if line.strip()]
+    counts = {row[0]: int(row[1]) for row in rows if row[0] in ("flops", "chained", "spare_chained")}
+    spare = [row[1] for row in rows if row[0] == "spare"]
+    missed = [row[1] for row in rows if row[0] == "missed"]
+    if missed:
+        failures.append(f"flops on no chain: {len(missed)}, such as {missed[0]}")
+    flop_summary = f"{counts['chained']} of {counts['flops']} flops on a chain"
+    if spare:
+        flop_summary += f", {len(spare)} spare flops on none (flops.txt)"
+    if counts.get("spare_chained"):
+        flop_summary += f", {counts['spare_chained']} spare flops on a chain"
     if failures:
-        print(f"check-scan {arguments.level}: FAIL, {summary}: {'; '.join(failures[:4])}")
+        print(f"check-scan {arguments.level}: FAIL, {summary}, {flop_summary}: {'; '.join(failures[:4])}")
         return 1
-    print(f"check-scan {arguments.level}: PASS, {summary}, at least {EXTRA_BITS} bits each at the expected polarity")
+    print(f"check-scan {arguments.level}: PASS, {summary}, at least {EXTRA_BITS} bits each at the expected polarity, "
+          f"{flop_summary}")
     return 0
 
 

@@ -12,6 +12,7 @@ TOP_IR_PCT = 2.0                         # the top's share
 TILE_IR_PCT = 1.0                        # the tile's share
 PHYSICAL_CELLS = re.compile(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 STANDARD_CELLS = re.compile(r"\w+_ASAP7_75t_(R|L|SL)$")
+SPARE = re.compile(r"(^|[./\\])spare_")    # spare-cell groups, by instance name
 
 
 class Results:
@@ -26,6 +27,7 @@ class Results:
 
 # VT MIX
 # Tap, filler and decap cells carry no logic and are left out of the count.
+# Spare cells count like any other.
 def vt_mix(results, path):
     with open(path) as handle:
         text = handle.read()
@@ -33,21 +35,25 @@ def vt_mix(results, path):
     end = text.find("END COMPONENTS", start)
     if start < 0 or end < 0:
         raise ValueError(f"{path} has no COMPONENTS section")
-    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", text[start:end], re.M)
-    cells = [master for master in masters if STANDARD_CELLS.match(master) and not PHYSICAL_CELLS.match(master)]
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", text[start:end], re.M)
+    cells = [(name, master) for name, master in components
+             if STANDARD_CELLS.match(master) and not PHYSICAL_CELLS.match(master)]
     if not cells:
         raise ValueError(f"{path} has no standard cells")
-    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    slvt = sum(1 for _, master in cells if master.endswith("_SL"))
+    spare = sum(1 for name, _ in cells if SPARE.search(name))
     share = 100.0 * slvt / len(cells)
     results.item(share <= SLVT_LIMIT_PCT,
-                 f"SLVT {slvt} of {len(cells)} cells, {share:.1f}% (at most {SLVT_LIMIT_PCT:.0f}%)")
+                 f"SLVT {slvt} of {len(cells)} cells, {share:.1f}% (at most {SLVT_LIMIT_PCT:.0f}%)"
+                 + (f", {spare} spare cells among them" if spare else ""))
     return share
 
 
 # TILE UTILIZATION
-def utilization(results):
+def utilization(results, levels):
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_floorplan.py")
-    run = subprocess.run([sys.executable, script], capture_output=True, text=True)
+    options = ["--tile-level", levels[0], "--top-level", levels[1]] if levels else []
+    run = subprocess.run([sys.executable, script] + options, capture_output=True, text=True)
     match = re.search(r"^\s*(ok|FAIL)\s+(utilization [\d.]+% .*)$", run.stdout, re.M)
     if not match:
         tail = run.stdout.strip().splitlines()[-1:] or [run.stderr.strip()]
@@ -91,6 +97,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="layout", required=True, help="the level's layout")
     parser.add_argument("--utilization", action="store_true", help="the tile's utilization, from check_floorplan.py")
+    parser.add_argument("--floorplan-levels", nargs=2, metavar=("TILE_LEVEL", "TOP_LEVEL"),
+                        help="flow levels whose builds check_floorplan.py reads, the release's by default")
     parser.add_argument("--ir", nargs=2, metavar=("TOP_REPORT", "TILE_REPORT"),
                         help="sign-off report.json of the top and of the tile")
     arguments = parser.parse_args()
@@ -100,7 +108,7 @@ def main():
     try:
         share = vt_mix(results, arguments.layout)
         if arguments.utilization:
-            utilization(results)
+            utilization(results, arguments.floorplan_levels)
         if arguments.ir:
             ir_sum(results, *arguments.ir)
     except (OSError, ValueError, json.JSONDecodeError) as error:

@@ -18,9 +18,12 @@ def prepare(arguments):
     os.makedirs(arguments.out, exist_ok=True)
     models = write_cell_models(arguments.out, os.environ.get("FLOW_HOME", "/opt/orfs/flow"), modules)
     with open(os.path.join(arguments.out, "files.f"), "w") as handle:
+        if arguments.period_ps:
+            handle.write(f"+define+XPROP_CLK_HALF={arguments.period_ps / 2000.0:g}\n")
         for path in [BENCH] + models + arguments.netlist + arguments.model:
             handle.write(os.path.abspath(path) + "\n")
-    print(f"xprop bench: {len(modules)} netlist modules, {len(arguments.model)} RAM models")
+    period = f", clk at {arguments.period_ps:g} ps" if arguments.period_ps else ""
+    print(f"xprop bench: {len(modules)} netlist modules, {len(arguments.model)} RAM models{period}")
     return 0
 
 
@@ -46,6 +49,9 @@ def judge(arguments):
             failures.append("register port time-outs")
         if not beats or beats.group(1) != beats.group(2):
             failures.append("the decision beats did not all leave")
+    clock = re.search(r"^xprop clock: ([\d.]+) ns", log, re.M)
+    if clock:
+        figures += f", clk {clock.group(1)} ns"
     first = re.findall(r"^xprop: (.*unknown.*)$", log, re.M)[:2]
     detail = f" ({'; '.join(first)})" if first else ""
     if failures:
@@ -62,6 +68,7 @@ def main():
     prepare_parser.add_argument("--level", required=True)
     prepare_parser.add_argument("--out", required=True)
     prepare_parser.add_argument("--model", action="append", default=[], help="RAM model")
+    prepare_parser.add_argument("--period-ps", type=float, help="core clock period, the release's 1136 ps by default")
     prepare_parser.add_argument("netlist", nargs="+")
     judge_parser = commands.add_parser("judge", help="read the simulation's log")
     judge_parser.add_argument("--level", required=True)

@@ -1,10 +1,15 @@
 `timescale 1ns/1ps
 
+// Half the core clock period in ns, the release's unless the file list sets it
+`ifndef XPROP_CLK_HALF
+`define XPROP_CLK_HALF 0.568
+`endif
+
 // Four-state reset test of one tile, with its two RAMs beside it.
 module xprop_tile_tb;
 
-  localparam real CLK_HALF = 0.568;
-  localparam int RESET_CYCLES = 89;              // 100 ns of clk
+  localparam real CLK_HALF = `XPROP_CLK_HALF;
+  localparam int RESET_CYCLES = $rtoi($ceil(50.0 / CLK_HALF));  // 100 ns of clk
   localparam int DECISION_BEATS = 28;
 
   logic         clk = 1'b0;
@@ -43,6 +48,7 @@ module xprop_tile_tb;
     .clk(clk), .ce_in(surv_ce), .we_in(surv_we), .addr_in(surv_addr), .wd_in(surv_wdata), .rd_out(surv_rdata));
 
   always #(CLK_HALF) clk = ~clk;
+  initial $display("xprop clock: %0.3f ns", 2.0 * CLK_HALF);
 
   // CHECKS
   // Outputs are sampled between edges, where the zero-delay netlist has settled.
@@ -141,7 +147,7 @@ endmodule
 // Four-state reset test of the top, with every tile and RAM.
 module xprop_top_tb;
 
-  localparam real CLK_HALF = 0.568;
+  localparam real CLK_HALF = `XPROP_CLK_HALF;
   localparam real REG_HALF = 5.0;
   localparam real RESET_NS = 100.0;
   localparam int DECISION_BEATS = 28;
@@ -169,6 +175,7 @@ module xprop_top_tb;
   mlse_top dut (.*);
 
   always #(CLK_HALF) clk = ~clk;
+  initial $display("xprop clock: %0.3f ns", 2.0 * CLK_HALF);
   always #(REG_HALF) reg_clk = ~reg_clk;
 
   // CHECKS

@@ -58,6 +58,7 @@ set tile_pin_start [string first {pin("clk")} $tile_text]
 if {$tile_pin_start < 0} {
     error "clock report: $tile_view has no pin clk"
 }
+puts "tile view: $tile_view"
 
 # Delay of the tile's tree (min or max) at a slew on its clock pin, in ps
 proc tile_tree {kind slew} {
@@ -121,6 +122,53 @@ if {[llength $top] == 0 || [llength $tiles] != 16 || [llength $rams] != 32} {
     error "clock report: [llength $top] top registers, [llength $tiles] tile clock pins and [llength $rams] RAM clock pins on clk"
 }
 
+# FLOPS OFF THE CORE CLOCK
+# Every other flop of the top must be clocked by reg_clk. Spare flops have
+# their clock pins tied, so they are listed with their clock pin's source and
+# stay out of the window. Any other flop that neither clock reaches fails.
+proc clock_source {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+        return "unconnected"
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match TIELO* $master]} {
+            return "tied low by [get_full_name $cell]"
+        }
+        if {[string match TIEHI* $master]} {
+            return "tied high by [get_full_name $cell]"
+        }
+        return "net [get_full_name $net] from [get_full_name $driver]"
+    }
+    return "net [get_full_name $net] without a driver"
+}
+
+set clocked [dict create]
+foreach clock {clk reg_clk} {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        dict set clocked [get_full_name $pin] $clock
+    }
+}
+set register_flops 0
+set spare {}
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $clocked $name]} {
+        if {[dict get $clocked $name] eq "reg_clk"} {
+            incr register_flops
+        }
+        continue
+    }
+    if {[regexp {(^|[./])spare_} [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend spare [list $name [clock_source $pin]]
+    } else {
+        lappend unclocked [list $name [clock_source $pin]]
+    }
+}
+
 # BRANCHES
 # The buffers of the designed tree, in the order of their names
 puts "\nbuffer                                arrival at input (ps)"
@@ -151,8 +199,23 @@ puts ""
 puts [format "top flops   %5d  %7.1f to %7.1f ps, mean %.1f (%s to %s)" [llength $top] $top_first $top_last $top_mean $top_first_name $top_last_name]
 puts [format "flops of %2d tiles  %7.1f to %7.1f ps" [llength $tiles] $tiles_first $tiles_last]
 puts [format "insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" $latest $insertion_limit $skew $skew_limit]
+puts "register port flops on reg_clk: $register_flops, outside these limits"
 
 set failed 0
+if {[llength $spare]} {
+    puts "top flops off the clocks: [llength $spare] spare flops, left out of the window"
+    foreach entry $spare {
+        puts "  spare [lindex $entry 0]: clock [lindex $entry 1]"
+    }
+}
+if {[llength $unclocked]} {
+    puts "top flops off the clocks: [llength $unclocked] that are not spare"
+    foreach entry [lrange $unclocked 0 19] {
+        puts "  FAIL [lindex $entry 0]: clock [lindex $entry 1]"
+    }
+    puts "FAIL top flops without a clock: [llength $unclocked]"
+    set failed 1
+}
 if {$latest > $insertion_limit} {
     puts "FAIL insertion [format %.1f $latest] ps is over $insertion_limit ps"
     set failed 1

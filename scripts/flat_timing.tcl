@@ -13,8 +13,15 @@ set top_spef [setting FLAT_TOP_SPEF build/mlse_top/final.spef]
 set tile_spef [setting FLAT_TILE_SPEF build/mlse_tile/final.spef]
 set mode [setting FLAT_MODE func]
 
+# The top's level names the constraints, so that a speed grade is timed at
+# its own period.
+source flow/[setting LEVEL mlse_top]/setup.tcl
+if {![info exists sdc_file]} {
+    set sdc_file constraints/mlse_top.sdc
+}
+
 set missing {}
-foreach file [list $top_netlist $tile_netlist $top_spef $tile_spef] {
+foreach file [list $top_netlist $tile_netlist $top_spef $tile_spef $sdc_file] {
     if {![file readable $file]} {
         lappend missing $file
     }
@@ -65,8 +72,9 @@ foreach corner $corners {
 # CONSTRAINTS
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-read_sdc constraints/mlse_top.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+puts "flat timing $mode: constraints $sdc_file, clk period [format %.1f [get_property [get_clocks clk] period]] ps"
 
 # SLACK
 set failures {}

@@ -5,7 +5,10 @@ convert SDC TSV EXPLICIT MODEL
                              the mode's constraints with the reference registers'
                              clock arrivals written in as values, once for the
                              netlist and once for the timing model
-report VIEW_DIR DEF...       the read-back report; exits 1 on any fault
+report VIEW_DIR TILE_DEF TOP_DEF [TILE_RUN TOP_RUN]
+                             the read-back report; exits 1 on any fault. The
+                             sign-off runs compared are build/signoff/RUN, the
+                             level's name by default
 """
 import math
 import os
@@ -24,6 +27,9 @@ MODEL_TOLERANCE = {"setup": 5.0, "hold": 5.0}
 NOTES = tuple(line.strip() for line in os.environ.get("VIEW_CHECK_NOTES", "").split("\n") if line.strip())
 # Explicit arrivals in place of the reference registers must time the netlist alike.
 EXPLICIT_TOLERANCE = 0.5
+# Spare-cell groups, by instance name. Their flops' clock pins are tied, so
+# the timer's check lists them as unclocked.
+SPARE = re.compile(r"(^|[./\\])spare_")
 
 
 def fail(message):
@@ -135,7 +141,7 @@ def slack(text):
     return None if not math.isfinite(value) or abs(value) > 1e20 else value
 
 
-def port_slacks(path):
+def port_slacks(path, spare=None):
     ports = {}
     worst = {}
     gaps = []
@@ -146,7 +152,26 @@ def port_slacks(path):
             worst[row[1]] = slack(row[2])
         elif row[0] == "gap" and not row[1].startswith(NOTES):
             gaps.append(row[1])
-    return ports, worst, gaps
+    return ports, worst, spare_apart(gaps, spare if spare is not None else set())
+
+
+def spare_apart(gaps, spare):
+    """The timer's gaps without the pins of spare cells, which go to spare. A
+    message goes too when every pin that it lists is a spare cell's."""
+    groups = []
+    for line in gaps:
+        if line.startswith(("Warning", "Error", "[")) or not groups:
+            groups.append((line, []))
+        else:
+            groups[-1][1].append(line)
+    kept = []
+    for message, pins in groups:
+        own = [pin for pin in pins if SPARE.search(pin.rsplit("/", 1)[0])]
+        spare.update(own)
+        rest = [pin for pin in pins if pin not in own]
+        if rest or not own:
+            kept += [message] + rest
+    return kept
 
 
 def notes(path):
@@ -169,8 +194,8 @@ def constants(sdc):
     return held
 
 
-def signoff_slacks(level, mode, corner):
-    path = f"build/signoff/{level}/timing/{mode}/{corner}/sta.tsv"
+def signoff_slacks(run, mode, corner):
+    path = f"build/signoff/{run}/timing/{mode}/{corner}/sta.tsv"
     if not os.path.exists(path):
         return None
     ports = {}
@@ -239,7 +264,7 @@ def check_gds(path, level, size):
     return width, height, counts
 
 
-def report(view_dir, defs):
+def report(view_dir, defs, runs):
     faults = []
     print("Hand-off views, read back from " + view_dir)
     print()
@@ -276,11 +301,12 @@ def report(view_dir, defs):
     print("  level     mode  corner  setup    hold   ports  unconstrained")
     netlist = {}
     models = {}
+    spare = {level: set() for level in LEVELS}
     for level in LEVELS:
         for mode in MODES:
             held = constants(os.path.join(view_dir, f"{level}_{mode}.sdc"))
             for corner in CORNERS:
-                ports, worst, gaps = port_slacks(os.path.join(view_dir, "check", f"{level}_{mode}_{corner}.tsv"))
+                ports, worst, gaps = port_slacks(os.path.join(view_dir, "check", f"{level}_{mode}_{corner}.tsv"), spare[level])
                 netlist[level, mode, corner] = ports
                 loose = [name for name, entry in ports.items()
                          if not entry["clock"] and name not in held and entry["setup"] is None and entry["hold"] is None]
@@ -291,6 +317,11 @@ def report(view_dir, defs):
                     faults.append(f"{level} {mode} {corner}: {gap}")
                 if worst["setup"] is None or worst["hold"] is None or worst["setup"] < 0 or worst["hold"] < 0:
                     faults.append(f"{level} {mode} {corner}: worst slack {worst['setup']} / {worst['hold']}")
+    for level in LEVELS:
+        if spare[level]:
+            names = sorted(spare[level])
+            print(f"  {level}: {len(names)} pins of spare cells that the timer lists, such as the unclocked {names[0]},"
+                  f" are left out of the gaps")
 
     print()
     print("timing models against the netlist in func, with the budgets' reference arrivals written in (ps)")
@@ -299,8 +330,8 @@ def report(view_dir, defs):
     print("  level     corner check  explicit in  explicit out  model    at port")
     for level in LEVELS:
         for corner in CORNERS:
-            explicit, _, explicit_gaps = port_slacks(os.path.join(view_dir, "check", f"{level}_explicit_{corner}.tsv"))
-            model, _, model_gaps = port_slacks(os.path.join(view_dir, "check", f"{level}_model_{corner}.tsv"))
+            explicit, _, explicit_gaps = port_slacks(os.path.join(view_dir, "check", f"{level}_explicit_{corner}.tsv"), spare[level])
+            model, _, model_gaps = port_slacks(os.path.join(view_dir, "check", f"{level}_model_{corner}.tsv"), spare[level])
             for gap in explicit_gaps + model_gaps:
                 faults.append(f"{level} {corner} model or explicit: {gap}")
             base = netlist[level, "func", corner]
@@ -333,9 +364,9 @@ def report(view_dir, defs):
     print("  Sign-off lists the worst path of each endpoint, which is the port's own at an output.")
     print("  level     corner check  hand-off SDC less sign-off   model less sign-off   ports")
     compared = False
-    for level in LEVELS:
+    for level, run in zip(LEVELS, runs):
         for corner in CORNERS:
-            signoff = signoff_slacks(level, "func", corner)
+            signoff = signoff_slacks(run, "func", corner)
             if signoff is None:
                 continue
             compared = True
@@ -407,7 +438,7 @@ if __name__ == "__main__":
         wrapper(*arguments)
     elif action == "convert" and len(arguments) == 4:
         convert(*arguments)
-    elif action == "report" and len(arguments) == 3:
-        report(arguments[0], arguments[1:])
+    elif action == "report" and len(arguments) in (3, 5):
+        report(arguments[0], arguments[1:3], arguments[3:5] or LEVELS)
     else:
         fail(__doc__)

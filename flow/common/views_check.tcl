@@ -1,10 +1,11 @@
-# Reads the hand-off views back from build/views alone, with none of the
-# flow's own files, and times the ports of one level at one corner.
+# Reads the hand-off views back from their folder alone, with none of the
+# flow's own files, and times the ports of one level at one corner. VIEWS_DIR
+# names another folder than build/views, such as a speed grade's.
 source flow/common/platform.tcl
 set design $::env(LEVEL)
 set corner $::env(VIEW_CORNER)
 set kind $::env(CHECK_KIND)
-set views [file normalize build/views]
+set views [file normalize [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]]
 set out $views/check/${design}_${kind}_$corner
 
 # LEF
