@@ -549,11 +549,28 @@ doc/images/mlse_top_eco1.png: build/mlse_top/final.def build/mlse_top_eco1/final
 	    $(PYTHON_EXE) scripts/eco_image.py > build/mlse_top_eco1/eco_image.log 2>&1 \
 	    || { tail -20 build/mlse_top_eco1/eco_image.log; exit 1; }
 
+# The grade's pictures are drawn like the release's, with the spare cells in
+# a colour of their own. The floorplan stage writes the spare groups, and the
+# final DEF stands for them as it does for the bit-slice sites.
+doc/images/mlse_tile_1g.png: build/mlse_tile_1g/final.def scripts/tile_image.py scripts/spare_cells.py
+	QT_QPA_PLATFORM=offscreen TILE_IMAGE_DEF=$< TILE_IMAGE_LEFS="$(PLATFORM_LEFS)" \
+	    TILE_IMAGE_SITES=build/mlse_tile_1g/bitslice_sites.txt TILE_IMAGE_PNG=$@ TILE_IMAGE_WIDTH=820 \
+	    TILE_IMAGE_SPARE_GROUPS=build/mlse_tile_1g/spare_groups.txt \
+	    $(PYTHON_EXE) scripts/tile_image.py > build/mlse_tile_1g/tile_image.log 2>&1 \
+	    || { tail -20 build/mlse_tile_1g/tile_image.log; exit 1; }
+
+doc/images/mlse_top_1g.png: build/mlse_top_1g/final.def scripts/overview_image.py scripts/spare_cells.py
+	QT_QPA_PLATFORM=offscreen OVERVIEW_DEF=$< OVERVIEW_LEFS="$(PLATFORM_LEFS) $(mlse_top_1g_LEFS)" \
+	    OVERVIEW_PNG=$@ OVERVIEW_WIDTH=1200 OVERVIEW_SPARE_GROUPS=build/mlse_top_1g/spare_groups.txt \
+	    $(PYTHON_EXE) scripts/overview_image.py > build/mlse_top_1g/overview_image.log 2>&1 \
+	    || { tail -20 build/mlse_top_1g/overview_image.log; exit 1; }
+
 # PIN MAP
 doc/pin_map.rst: build/mlse_top/final.def scripts/pin_map.py
 	python3 scripts/pin_map.py $< $@
 
-images: doc/images/mlse_tile.png doc/images/mlse_top.png doc/images/mlse_top_congestion_after.png doc/images/mlse_top_overview.png doc/images/mlse_top_eco1.png
+images: doc/images/mlse_tile.png doc/images/mlse_top.png doc/images/mlse_top_congestion_after.png doc/images/mlse_top_overview.png doc/images/mlse_top_eco1.png \
+    doc/images/mlse_tile_1g.png doc/images/mlse_top_1g.png
 
 # GROUPS
 all: tile top

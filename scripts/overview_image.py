@@ -4,6 +4,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from spare_cells import SPARE, group_faults, read_groups
+
 TILE = "mlse_tile"
 SAMPLE_RAM = "fakeram7_64x256"
 SURVIVOR_RAM = "fakeram7_256x32"
@@ -13,6 +15,7 @@ def_path = os.environ["OVERVIEW_DEF"]
 lef_paths = os.environ["OVERVIEW_LEFS"].split()
 png_path = os.environ["OVERVIEW_PNG"]
 width = int(os.environ.get("OVERVIEW_WIDTH", "1200"))
+spare_groups_path = os.environ.get("OVERVIEW_SPARE_GROUPS")
 
 
 def fail(message):
@@ -64,8 +67,9 @@ def kind_of(master):
 # top's final DEF is over 100 MB, most of it wires.
 scale = None
 die = None
-boxes = {"tile": [], "sample": [], "survivor": [], "cell": []}
+boxes = {"tile": [], "sample": [], "survivor": [], "cell": [], "spare": []}
 names = []
+spare_names = []
 kinds = {}
 with open(def_path) as handle:
     for line in handle:
@@ -106,6 +110,9 @@ with open(def_path) as handle:
         size_x, size_y = sizes[master]
         if words[index + 5] in ("E", "W", "FE", "FW"):
             size_x, size_y = size_y, size_x
+        if spare_groups_path and kind == "cell" and words[1].startswith("spare_"):
+            kind = "spare"
+            spare_names.append(words[1].replace("\\", ""))
         boxes[kind].append(db.DBox(x, y, x + size_x, y + size_y))
         if kind == "tile":
             names.append(words[1])
@@ -117,6 +124,14 @@ if not boxes["tile"]:
     fail(f"{def_path}: no {TILE} instance")
 if not boxes["sample"] or not boxes["survivor"]:
     fail(f"{def_path}: no {SAMPLE_RAM} or no {SURVIVOR_RAM} instance")
+
+# SPARE CELLS
+# Every group that the floorplan wrote must be in the DEF with all its cells.
+if spare_groups_path:
+    faults = group_faults(spare_names, spare_groups_path)
+    if faults:
+        fail(f"{def_path}: " + f"\n{def_path}: ".join(faults))
+    group_count = len(read_groups(spare_groups_path))
 
 # SHAPES
 layout = db.Layout()
@@ -149,6 +164,8 @@ styles = [
     ("label", 0x203060, 0x203060),
     ("legend", 0x202020, 0x202020),
 ]
+if spare_groups_path:
+    styles.insert(5, ("spare", 0x009a00, 0x009a00))
 layers = {name: layout.layer(number + 1, 0) for number, (name, _, _) in enumerate(styles)}
 
 top.shapes(layers["die"]).insert(die)
@@ -159,12 +176,23 @@ for kind in ("tile", "sample", "survivor"):
 # A cell is 0.27 um tall, under a pixel at this width, so each one is drawn
 # as a mark of at least 0.9 um round its centre.
 mark = 0.9
-for box in boxes["cell"]:
-    half_x = max(box.width(), mark) / 2
-    half_y = max(box.height(), mark) / 2
-    centre = box.center()
-    top.shapes(layers["cell"]).insert(db.DBox(centre.x - half_x, centre.y - half_y,
-                                              centre.x + half_x, centre.y + half_y))
+for kind in ("cell", "spare"):
+    for box in boxes[kind]:
+        half_x = max(box.width(), mark) / 2
+        half_y = max(box.height(), mark) / 2
+        centre = box.center()
+        top.shapes(layers[kind]).insert(db.DBox(centre.x - half_x, centre.y - half_y,
+                                                centre.x + half_x, centre.y + half_y))
+
+# A spare group is only a few pixels across, so each one is also ringed.
+spare_groups = {}
+for name, box in zip(spare_names, boxes["spare"]):
+    group = SPARE.match(name).group(1)
+    spare_groups[group] = spare_groups[group] + box if group in spare_groups else box
+for box in spare_groups.values():
+    ring = db.DPolygon(box.enlarged(4.0, 4.0))
+    ring.insert_hole(box.enlarged(3.0, 3.0))
+    top.shapes(layers["spare"]).insert(ring)
 
 # Instance numbers, where the instance name ends in one
 for name, box in zip(names, boxes["tile"]):
@@ -182,11 +210,23 @@ entries = [
     ("survivor", f"survivor RAM {SURVIVOR_RAM} ({len(boxes['survivor'])})"),
     ("cell", f"top standard cells ({len(boxes['cell']):,})"),
 ]
+columns = 2
+caption_height = key_size * 0.75
+
+# The spare key makes a third column rather than a third row, so that the
+# picture keeps its height. The captions shrink as far as the widest needs.
+if spare_groups_path:
+    entries.append(("spare", f"spare cells ({len(boxes['spare'])})"))
+    columns = 3
+    widest = max(text.text(caption, layout.dbu, 1 / text.dheight()).bbox().width() * layout.dbu
+                 for _, caption in entries)
+    caption_height = min(caption_height, (die.width() / columns - 2.5 * key_size) / widest)
+
 for number, (kind, caption) in enumerate(entries):
-    key_x = die.left + (number % 2) * die.width() / 2
-    key_y = die.bottom - (1.8 + 1.7 * (number // 2)) * key_size
+    key_x = die.left + (number % columns) * die.width() / columns
+    key_y = die.bottom - (1.8 + 1.7 * (number // columns)) * key_size
     top.shapes(layers[kind]).insert(db.DBox(key_x, key_y - key_size / 2, key_x + key_size, key_y + key_size / 2))
-    label(caption, key_size * 0.75, layers["legend"], left=db.DPoint(key_x + 1.5 * key_size, key_y))
+    label(caption, caption_height, layers["legend"], left=db.DPoint(key_x + 1.5 * key_size, key_y))
 
 # PICTURE
 view = lay.LayoutView()
@@ -208,4 +248,5 @@ picture = db.DBox(die.left - margin, key_y - 1.2 * key_size, die.right + margin,
 height = round(width * picture.height() / picture.width())
 view.save_image_with_options(png_path, width, height, 0, 2, 0, picture, False)
 print(f"{png_path}: {width} x {height} px, {len(boxes['tile'])} tiles, {len(boxes['sample'])} sample RAMs, "
-      f"{len(boxes['survivor'])} survivor RAMs, {len(boxes['cell'])} standard cells")
+      f"{len(boxes['survivor'])} survivor RAMs, {len(boxes['cell'])} standard cells"
+      + (f", {len(boxes['spare'])} spare cells in {group_count} groups" if spare_groups_path else ""))

@@ -93,6 +93,20 @@ def read_groups(path):
     return groups
 
 
+# Faults of a layout's spare cells against the groups that its floorplan wrote
+def group_faults(names, groups_path):
+    groups = read_groups(groups_path)
+    if not groups:
+        return [f"{groups_path}: no spare group"]
+    faults = [f"{name} is not named as a spare cell" for name in names if not SPARE.match(name)]
+    found = Counter(int(SPARE.match(name).group(1)) for name in names if SPARE.match(name))
+    for group in sorted(set(groups) | set(found)):
+        expected = groups[group]["cells"] if group in groups else 0
+        if found[group] != expected:
+            faults.append(f"spare group {group:02d} has {found[group]} cells, {groups_path} gives {expected}")
+    return faults
+
+
 def table(header, rows):
     widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)

@@ -6,6 +6,8 @@ from collections import Counter
 import klayout.db as db
 import klayout.lay as lay
 
+from spare_cells import group_faults, read_groups
+
 SKIPPED_CLASSES = {"SPACER", "WELLTAP", "ENDCAP"}
 RAM_PORTS = ("sbuf_", "surv_")
 
@@ -36,6 +38,7 @@ lef_paths = os.environ["TILE_IMAGE_LEFS"].split()
 sites_path = os.environ["TILE_IMAGE_SITES"]
 png_path = os.environ["TILE_IMAGE_PNG"]
 width = int(os.environ.get("TILE_IMAGE_WIDTH", "820"))
+spare_groups_path = os.environ.get("TILE_IMAGE_SPARE_GROUPS")
 
 
 def fail(message):
@@ -246,9 +249,13 @@ for voters in (loads, neighbours):
 drawn = {key: [] for key, _, _ in GROUPS}
 drawn["other"] = []
 drawn["bitslice"] = []
+if spare_groups_path:
+    drawn["spare"] = []
 for name, box in cells.items():
     if name in bitslice:
         drawn["bitslice"].append(box)
+    elif spare_groups_path and name.startswith("spare_"):
+        drawn["spare"].append(box)
     elif "." in name or (VOTED_NAME.fullmatch(name) and name in units):
         drawn[units[name]].append(box)
     else:
@@ -256,6 +263,15 @@ for name, box in cells.items():
 for key, caption, _ in GROUPS:
     if not drawn[key]:
         fail(f"{def_path}: no cell of the unit group {caption}")
+
+# SPARE CELLS
+# Every group that the floorplan wrote must be in the DEF with all its cells.
+if spare_groups_path:
+    spare_names = [name for name in cells if name.startswith("spare_")]
+    faults = group_faults(spare_names, spare_groups_path)
+    if faults:
+        fail(f"{def_path}: " + f"\n{def_path}: ".join(faults))
+    group_count = len(read_groups(spare_groups_path))
 
 ram_pins = [pin for pin in pins if pin[0].startswith(RAM_PORTS)]
 other_pins = [pin for pin in pins if not pin[0].startswith(RAM_PORTS)]
@@ -296,6 +312,9 @@ styles = [
     ("pin", 0x5a3a8a, 0x5a3a8a),
     ("legend", 0x202020, 0x202020),
 ]
+if spare_groups_path:
+    above = [name for name, _, _ in styles].index("bitslice") + 1
+    styles.insert(above, ("spare", 0xff00ff, 0xff00ff))
 layers = {name: layout.layer(number + 1, 0) for number, (name, _, _) in enumerate(styles)}
 
 
@@ -334,8 +353,10 @@ for key, group in (("ram_pin", ram_pins), ("pin", other_pins)):
 # One column to the right of the die, so that the tile keeps most of the width.
 key_size = die.height() * 0.032
 entries = [(key, f"{caption} ({len(drawn[key]):,})") for key, caption, _ in GROUPS]
+entries.append(("bitslice", f"bit-slice registers ({len(drawn['bitslice'])})"))
+if spare_groups_path:
+    entries.append(("spare", f"spare cells ({len(drawn['spare'])})"))
 entries += [
-    ("bitslice", f"bit-slice registers ({len(drawn['bitslice'])})"),
     ("other", f"buffers, other ({len(drawn['other']):,})"),
     ("ram_pin", f"sbuf_, surv_ pins ({len(ram_pins)})"),
     ("pin", f"other pins ({len(other_pins)})"),
@@ -374,5 +395,7 @@ height = round(width * picture.height() / picture.width())
 view.save_image_with_options(png_path, width, height, 0, 2, 0, picture, False)
 print(f"{png_path}: {width} x {height} px, "
       + ", ".join(f"{key} {len(drawn[key])}" for key, _, _ in GROUPS)
-      + f", bit-slice {len(drawn['bitslice'])}, grey {len(drawn['other'])}, "
+      + f", bit-slice {len(drawn['bitslice'])}, "
+      + (f"spare {len(drawn['spare'])} in {group_count} groups, " if spare_groups_path else "")
+      + f"grey {len(drawn['other'])}, "
       f"{registers} named cells, {passes} vote passes, {len(ram_pins)} RAM pins, {len(other_pins)} other pins")
