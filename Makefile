@@ -584,14 +584,26 @@ ci: mlse_tile-check mlse_tile-equiv
 # SIGNOFF_FLAGS passes options to both sign-off runs, such as --record after
 # a change that moves the figures.
 SIGNOFF_FLAGS ?=
+# Once the tile is routed, release 1.0's top with the ECO and the grade's
+# levels are built side by side, two stages at a time. Every sign-off run
+# and check then runs, also after one has failed, and the target fails at
+# the end if any did.
+.PHONY: release-layouts grade-layouts
+release-layouts: mlse_top-gds mlse_top-power-check $(ECO)-gds $(ECO)-frozen-check
+grade-layouts: mlse_tile_1g-gds mlse_tile_1g-abstract mlse_top_1g-gds
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) tile-final
-	$(MAKE) TILE_VIEWS_FROM=final mlse_top-gds mlse_top-power-check
-	$(MAKE) TILE_VIEWS_FROM=final $(ECO)-gds $(ECO)-frozen-check
-	signoff run $(SIGNOFF_FLAGS) signoff/mlse_tile.toml
-	signoff run $(SIGNOFF_FLAGS) signoff/$(ECO).toml
-	$(MAKE) eco-checks
+	$(MAKE) -j2 TILE_VIEWS_FROM=final GRADE_VIEWS_FROM=final release-layouts grade-layouts
+	status=0; \
+	signoff run $(SIGNOFF_FLAGS) signoff/mlse_tile.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/$(ECO).toml || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/mlse_tile_1g.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/mlse_top_1g.toml || status=1; \
+	$(MAKE) grade-checks || status=1; \
+	exit $$status
 
 # Release 1.0's own top configuration on its rebuilt database
 signoff-release-1.0:
@@ -599,4 +611,4 @@ signoff-release-1.0:
 	$(MAKE) checks
 
 clean:
-	rm -rf build/mlse_tile build/mlse_top build/$(ECO) build/views
+	rm -rf build/mlse_tile build/mlse_top build/$(ECO) build/views build/mlse_tile_1g build/mlse_top_1g build/views_1g build/checks build/checks_$(ECO) build/checks_mlse_top_1g
