@@ -599,11 +599,15 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_FLAGS) signoff/mlse_tile.toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/$(ECO).toml || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(SUBMAKE) eco-checks || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/mlse_tile_1g.toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/mlse_top_1g.toml || status=1; \
-	$(MAKE) grade-checks || status=1; \
+	$(SUBMAKE) grade-checks || status=1; \
 	exit $$status
+
+# The sub-make of the checks is named through a variable of its own, so that
+# make -n prints the sign-off runs rather than running them.
+SUBMAKE = $(MAKE)
 
 # Release 1.0's own top configuration on its rebuilt database
 signoff-release-1.0:
