@@ -38,6 +38,72 @@ again (``runs/013_eco.rst``). For the chip team this means:
   within a few tenths of a picosecond, a milliwatt or a hundredth of a
   percent of release 1.0's (``runs/013_eco.rst``).
 
+Release 1.2, the 1 GHz grade
+----------------------------
+
+Release 1.2 adds a speed grade of the block at 1 GHz (period 1.000 ns) for
+receivers that run each stream at 8 GS/s. It has release 1.1's function and
+register map, and it drops into the same place as release 1.0 and 1.1:
+
+- The outline (555.984 x 273.510 um), the pins, their order and layers, the
+  clock and reset entry, the tile and RAM places and the power grid with its
+  bump feed points are release 1.0's. The sign-off configurations hold the
+  ports, pins, pin order and outline of both levels to release 1.0's final
+  layouts.
+- The port budgets are the same in ns: 510 ps outside on the sample bus,
+  455 ps on the decisions, 4 ns each way on the register port. The register
+  port and scan shift keep their 10 ns clocks. Everything inside the block
+  runs 14% faster, so the chip's own paths to and from the block gain
+  nothing and lose nothing.
+- Power at TT on the workload rises from 268.7 to about 300 mW, most of it
+  the RAMs' configured estimates scaled with the clock (3.41 and 1.71 mW a
+  RAM). The static drop is 1.49% (VDD) and 1.66% (VSS) at the top with
+  0.28% and 0.33% in the tile, within the 2% and 1% shares (run 014).
+- The views are built by ``make views`` into ``build/views_1g`` with the
+  release's file names.
+
+Both levels of the grade carry spare-cell groups for later changes in metal
+alone. Each group has 16 cells, fixed before placement, with every input
+tied low by the group's tie cell (the flops' clock, scan input and scan
+enable too) and every output open. The kit has no 2:1 multiplexer, so an
+AO22x1 with one of the group's inverters on its select stands for one.
+
+========================  ================  =========  ==============================
+Cell                      Master            Per group  Role
+========================  ================  =========  ==============================
+Tie cell                  TIELOx1           1          ties every input of the group
+Inverter                  INVx2             3
+Buffer                    BUFx2             2
+NAND2                     NAND2x1           2
+NOR2                      NOR2x1            2
+AOI21                     AOI21x1           1
+OAI21                     OAI21x1           1
+2:1 multiplexer           AO22x1            1          with an inverter on its select
+XOR2                      XOR2x1            1          polarity changes
+Scan flop                 SDFHx1            2          clock tied low, on no chain
+========================  ================  =========  ==============================
+
+===========================================  ======  =====
+Places                                       Groups  Cells
+===========================================  ======  =====
+Tile: logic rows of the bit-slice grid       7       112
+Tile: along the RAM-facing pins (north)      4       64
+Top: register port                           1       16
+Top: framer                                  2       32
+Top: stream input strips                     2       32
+Top: output sequencer                        2       32
+Top: mouths of the middle channel            7       112
+===========================================  ======  =====
+
+That is 176 spare cells in each tile (1.0% of its 18,123 placed cells) and
+224 at the top (0.9% of its 25,183), all LVT. Their instances are named
+``spare_gNN_*`` and their tie nets ``spare_gNN_tie``, and
+``scripts/spare_cells.py`` lists them from a DEF with their places. They
+count in every cell figure of the grade. The spare flops are no clock sinks
+and on no scan chain, so the timer lists their clock pins as unclocked. The
+project's checks list them apart, and the scan chains keep release 1.1's
+flops (5,992 to 6,009 a chain, 771 on chain 8).
+
 Hand-off views
 --------------
 
