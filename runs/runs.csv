@@ -44,3 +44,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,ut
 014,b2bbb5c,mlse_tile_1g,trial,30.5,0,8.0,0,0,2646.0,19940,,014_grade.rst
 014,c941ae8,mlse_tile_1g,signoff,41.9,0,8.5,0,0,2511.2,18123,64.8,014_grade.rst
 014,c941ae8,mlse_top_1g,signoff,101.2,0,12.3,0,0,3450.0,25183,68.2,014_grade.rst
+015,7c3d948,mlse_tile,signoff,63.7,0,7.2,0,0,2542.5,17853,65.6,015_release.rst
+015,7c3d948,mlse_top,signoff,192.9,0,11.4,0,0,3244.2,23176,68.1,015_release.rst
+015,7c3d948,mlse_top_eco1,signoff,193.1,0,11.4,0,0,3254.3,23281,68.1,015_release.rst
+015,7c3d948,mlse_tile_1g,signoff,41.9,0,8.5,0,0,2511.2,18123,64.8,015_release.rst
+015,7c3d948,mlse_top_1g,signoff,101.2,0,12.3,0,0,3450.0,25183,68.2,015_release.rst
