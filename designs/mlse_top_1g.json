@@ -30,7 +30,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.003,
+      "period_ns": 1.004,
       "target_ns": 1.0
     },
     {

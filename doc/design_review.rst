@@ -434,13 +434,20 @@ grade's limits that came before the grade's work began.
    * - 40
      - The testbench toggles ``clk`` every half period at 1 ps resolution,
        so 1.003 ns runs at 1.002 ns: the register clock's phase moves 20 ps
-       a cycle, not 30, and its edges meet ``clk``'s every 5.01 us.
-     - low
-     - The grade keeps 1.003 ns as its plan gives it, and the run records
-       give the figures at 1.002 ns. The run ``polarity_reset`` fails there
-       (its placed write lands 0.74 ns early, inside the window it must
-       clear) and is listed open; it passes at 1.002 and 1.004 ns.
-     - Sign-off's bench item of ``mlse_top_1g`` (open, listed).
+       a cycle, not 30, and its edges meet ``clk``'s every 5.01 us. The run
+       ``polarity_reset`` then failed (its placed write landed 0.74 ns
+       early, inside the window it must clear), and with it its gate-level
+       runs, coverage, mutants and the planted fault ``field_no_reset``, so
+       the grade's top was not signed off in release 1.2's first sign-off
+       run (run 015).
+     - major
+     - The grade's design files give ``clk`` 1.004 ns, whose half period
+       of 0.502 ns the testbench represents exactly: the register clock's
+       phase moves 40 ps a register cycle and passes through the whole
+       core period in about 25 register cycles. The layout, the SDC and the
+       limits stay at 1.000 ns.
+     - Run 016: the bench, gatesim, coverage, mutants and faults items of
+       ``mlse_top_1g`` in its sign-off run with the release bars.
    * - 41
      - The loop table in the timing plan took the pessimism removed off the
        capture clock, so its rows added to -91.3 ps, not -72.4 ps.
@@ -484,7 +491,7 @@ grade's limits that came before the grade's work began.
        against ``clk``, so the polarity runs cannot place their writes and
        each crossing and reset run sees one phase.
      - major
-     - The grade's testbench runs at 1.003 ns. The locked testbench cannot
-       yet refuse a period that divides the register period, which stays a
-       weakness of the testbench.
-     - The grade's bench item, every run at 1.003 ns (see row 40).
+     - The grade's testbench runs at 1.004 ns (see row 40). The locked
+       testbench cannot yet refuse a period that divides the register
+       period, which stays a weakness of the testbench.
+     - As row 40: run 016, every run of the grade's bench at 1.004 ns.

@@ -61,6 +61,14 @@ register map, and it drops into the same place as release 1.0 and 1.1:
   0.28% and 0.33% in the tile, within the 2% and 1% shares (run 014).
 - The views are built by ``make views`` into ``build/views_1g`` with the
   release's file names.
+- The grade is timed at 1.000 ns, but its testbench, gate-level runs and
+  power workload run ``clk`` at 1.004 ns (0.4% slow). At 1.000 ns the 10 ns
+  register clock would keep one phase against ``clk``, and the register
+  port's crossings would be simulated at that phase alone; at 1.004 ns the
+  phase moves 40 ps a register cycle through the whole core period, and the
+  half period of 0.502 ns is exact at the testbench's 1 ps resolution. A
+  chip's own simulation of the block should likewise let the two clocks
+  drift against each other.
 
 Both levels of the grade carry spare-cell groups for later changes in metal
 alone. Each group has 16 cells, fixed before placement, with every input

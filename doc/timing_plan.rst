@@ -159,3 +159,25 @@ the tree's balance, and are on no scan chain. The timer lists their clock
 pins as unclocked, and the project's placement check counts those pins
 apart by name (``spare_*``). Their outputs are open, so no path starts at
 them.
+
+Simulation period
+-----------------
+
+The layout, the constraints and the limits time the grade at 1.000 ns. The
+grade's design files give the testbench, the gate-level runs and the power
+workload ``clk`` at 1.004 ns, 0.4% slow, for two reasons:
+
+- At exactly 1.000 ns the 10 ns register clock divides into ten core
+  periods and keeps one phase against ``clk``. The register-port crossings,
+  the commit handshake and the reset runs would then see one phase only,
+  and the polarity runs could not place their writes inside a block.
+- The testbench toggles ``clk`` every half period at 1 ps resolution. At
+  1.004 ns the half period, 0.502 ns, is exact, so the clock runs at the
+  period that the testbench plans its writes from. The register clock's
+  phase then moves 40 ps a register cycle and passes through the whole
+  core period in about 25 register cycles. The first choice, 1.003 ns, ran
+  at 1.002 ns (0.501 ns a half), and one run's planned write landed inside
+  the window it had to clear.
+
+The throughput and power figures of the grade are measured at 1.004 ns and
+say so.
