@@ -55,10 +55,11 @@ register map, and it drops into the same place as release 1.0 and 1.1:
   port and scan shift keep their 10 ns clocks. Everything inside the block
   runs 14% faster, so the chip's own paths to and from the block gain
   nothing and lose nothing.
-- Power at TT on the workload rises from 268.7 to about 300 mW, most of it
+- Power at TT on the workload rises from 268.7 mW (release 1.1 at
+  1.136 ns) to 299.5 mW (the grade's workload at 1.004 ns, run 016), most of it
   the RAMs' configured estimates scaled with the clock (3.41 and 1.71 mW a
-  RAM). The static drop is 1.49% (VDD) and 1.66% (VSS) at the top with
-  0.28% and 0.33% in the tile, within the 2% and 1% shares (run 014).
+  RAM). The static drop is 1.48% (VDD) and 1.66% (VSS) at the top with
+  0.28% and 0.33% in the tile, within the 2% and 1% shares (run 016).
 - The views are built by ``make views`` into ``build/views_1g`` with the
   release's file names.
 - The grade is timed at 1.000 ns, but its testbench, gate-level runs and
