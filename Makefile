@@ -821,10 +821,13 @@ SIGNOFF_FLAGS ?=
 # Once the tile is routed, release 1.0's top with the ECO and the grade's
 # levels are built side by side, two stages at a time, and the grade's ECO
 # after the grade's top. The two tiles are then signed off side by side, and
-# after them the three tops, each followed by its own checks, because a top's
-# run reads its tile's. Every sign-off run and check runs, also after one has
-# failed, and the target fails at the end if any did. Each lane's output is
-# printed whole when it ends.
+# after them the three tops one at a time, each followed by its own checks,
+# because a top's run reads its tile's. A top's sign-off run holds about
+# 10 GB itself and up to 3 GB for each timing session beside it: three at once
+# ran this machine's 47 GB out of memory (run 018), while one top with
+# release 1.0's beside it did not. Every sign-off run and check runs, also
+# after one has failed, and the target fails at the end if any did. Each
+# lane's output is printed whole when it ends.
 .PHONY: release-layouts grade-layouts signoff-tiles signoff-tops $(addprefix signoff-,mlse_tile mlse_tile_1g $(ECO) mlse_top_1g $(BUSY_ECO))
 release-layouts: mlse_top-gds mlse_top-power-check $(ECO)-gds $(ECO)-frozen-check
 grade-layouts: mlse_tile_1g-gds mlse_tile_1g-abstract mlse_top_1g-gds
@@ -835,7 +838,7 @@ signoff:
 	$(MAKE) -j2 TILE_VIEWS_FROM=final GRADE_VIEWS_FROM=final release-layouts grade-layouts eco13-layouts
 	status=0; \
 	$(SUBMAKE) --keep-going --output-sync=target -j2 signoff-tiles || status=1; \
-	$(SUBMAKE) --keep-going --output-sync=target -j3 signoff-tops || status=1; \
+	$(SUBMAKE) --keep-going --output-sync=target -j1 signoff-tops || status=1; \
 	exit $$status
 
 signoff-tiles: signoff-mlse_tile signoff-mlse_tile_1g
