@@ -162,7 +162,10 @@ the 61 nets that the change touches moved. For the chip team this means:
   chain 7 with 6,009 flops, and so the shift time, are unchanged.
 - The views of release 1.3 are built by ``make views`` into
   ``build/views_13``, with the grade's tile and the ECO's top under the
-  release's file names.
+  release's file names, and read back there like release 1.1's (below). In
+  run 018 they read back whole, with the timing models within 1.93 ps of
+  their netlists at every corner and the top's netlist at setup +20.3 ps
+  (SS) and hold +12.3 ps (FF) in its hand-off constraints.
 
 Hand-off views
 --------------

@@ -56,3 +56,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,ut
 016,eb0e3a9,mlse_top_1g,signoff,101.2,0,12.3,0,0,3450.0,25183,68.2,016_release.rst
 017,9700909,mlse_top_1g_eco1,eco,20.3,0,12.3,0,0,3450.0,25183,68.2,017_eco.rst
 017,2415317,mlse_top_1g_eco1,signoff,20.4,0,12.3,0,0,3450.0,25183,68.2,017_eco.rst
+018,633eb43,mlse_tile,signoff,63.7,0,7.2,0,0,2542.5,17853,65.6,018_release.rst
+018,633eb43,mlse_top,signoff,192.9,0,11.4,0,0,3244.2,23176,68.1,018_release.rst
+018,633eb43,mlse_top_eco1,signoff,193.1,0,11.4,0,0,3254.3,23281,68.1,018_release.rst
+018,633eb43,mlse_tile_1g,signoff,41.9,0,8.5,0,0,2511.2,18123,64.8,018_release.rst
+018,633eb43,mlse_top_1g,signoff,101.2,0,12.3,0,0,3450.0,25183,68.2,018_release.rst
+018,633eb43,mlse_top_1g_eco1,signoff,20.4,0,12.3,0,0,3450.0,25183,68.2,018_release.rst
