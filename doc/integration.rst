@@ -134,11 +134,8 @@ drains the block as follows:
 3. Stop ``clk`` or assert ``rst_n``. Every accepted block has then left the
    decision port.
 
-A read that returns bit 1 high (core in reset) returns bit 3 low. Bits 1 and 3
-pass through separate synchronizer stages that change at the same ``clk``
-edge, so in the one ``reg_clk`` cycle in which bit 1 rises a read could in
-principle see the two stages resolve on different edges. Software should
-therefore take bit 3 only from a read whose bit 1 is 0.
+Software reads bit 3 by the interface specification's rule on bits 1 and 3
+("Status").
 
 The change was made in metal alone on release 1.2's final layout of the
 grade top, with the grade's spare cells (``runs/017_eco.rst``). Every cell,
@@ -352,8 +349,9 @@ Both resets are active low and are synchronized inside the block.
 3. Poll STATUS until bit 0 (commit pending) is low and bit 2 (tables valid)
    is high. EPOCH reads 1 within 200 ns after that.
 4. Start the sample stream. A beat is accepted from the eighth rising edge
-   of ``clk`` after ``rst_n`` rises, and blocks that start before step 3
-   completes are discarded and counted in BLOCKS_DROPPED.
+   of ``clk`` after ``rst_n`` rises. Blocks that start before the rebuild
+   completes in the core are discarded and counted in BLOCKS_DROPPED. A
+   block that starts while step 3 polls may be decoded.
 
 New taps are written and committed the same way while traffic runs. Each
 block is decoded whole with the old or the new set. After a core reset

@@ -78,10 +78,10 @@ Between blocks ``dec_valid`` may be low for any number of cycles, including
 none. ``dec_data`` and ``dec_start`` are 0 while ``dec_valid`` is low.
 
 At full rate, one beat every cycle with no truncated block, the block carries
-16 symbols per cycle: every 64 cycles two blocks enter and two blocks leave,
-and the latency from a block's ``smp_start`` to its ``dec_start`` is the same
-for every block of a stream (a stream 1 block leaves 28 cycles after the
-stream 0 block of its pair).
+16 symbols per cycle: every 64 cycles two blocks enter and two blocks leave.
+The latency is the same at every rate. ``dec_start`` of a block's stream 0
+decisions is high at the 737th rising edge of ``clk`` after the edge that
+takes the block's last sample beat, and that of stream 1 28 edges later.
 
 Register port
 -------------
@@ -97,7 +97,8 @@ high; the port ignores ``reg_req`` at that edge, so a request that stays
 high is taken as a new transfer at the next edge. ``reg_rdata`` is 0 while
 ``reg_ack`` is low.
 
-Every address is acknowledged. An unlisted address reads 0 and ignores a write.
+Every address is acknowledged. An unlisted address reads 0 and ignores a
+write, and a write to a read-only register is ignored.
 
 =======  =================  ======  ======================================================
 Address  Name               Access  Contents
@@ -134,17 +135,23 @@ both streams' tables from the holding copy, loads them into every tile, and
 waits until every tile has moved the new set into its working table. EPOCH
 then counts up by one, and the core drops its acknowledge once the request
 is low. The handshake is idle only while both the request and the
-acknowledge are low, so a rebuild that outlasts a register-port reset (up to
-about 0.6 us under full traffic, since a busy tile moves the set only at its
-next block) still holds off the next commit until it completes.
+acknowledge are low, so a rebuild that outlasts a register-port reset still
+holds off the next commit until it completes.
 
-STATUS bit 0 is high from the commit write until that acknowledge returns and
-no commit waits. Software polls it before relying on new taps.
+STATUS bit 0 is high while a commit waits or a rebuild is in flight, from the
+acknowledge edge of the COMMIT write on. This includes the automatic rebuild
+after a core reset and a rebuild that outlasts a register-port reset. The bit
+falls only after the rebuild has completed, and the first read after the
+write returns it high. A rebuild takes up to 0.7 us under full traffic, because a busy tile
+moves the set only at its next block, so bit 0 falls within 0.7 us of the
+COMMIT write, or 1.4 us for a commit that waited behind a rebuild. Software
+polls bit 0 before relying on new taps.
 
 Every accepted block is decoded with exactly one table set, the one that was
 working in its tiles when its first sample entered the pipeline. A tile
 without a block in its forward pass moves a new set at once, so a block that
-closes after the rebuild's acknowledge uses the new set.
+closes after the rebuild has completed (EPOCH has counted it) uses the new
+set.
 
 =============================================  ==============================================
 Case                                           Outcome
@@ -230,18 +237,20 @@ Status
 EPOCH, the counters, and STATUS bits 1 and 2 come from the core domain.
 The counters and EPOCH are copied as one snapshot under a handshake, so a read
 never sees a torn value. A read returns a snapshot that is at most 200 ns old
-when ``reg_ack`` rises, and the snapshot handshake keeps running through a
-register-port reset, so this holds for the first read after one too. While
-the core is in reset, reads return the last snapshot taken before the reset,
-and STATUS bit 1 is high. Bit 1 falls within 30 ns after ``rst_n`` rises, and
-the first snapshot taken after the reset is copied one or two ``reg_clk``
-cycles later, before a following read can be taken. So once a read has
-returned bit 1 low, later reads of EPOCH and the counters never return values
-from before the core reset. STATUS bits come from synchronized levels and lag
-the core by at most 30 ns, while the snapshot may lag by up to 200 ns. So in
-the 200 ns after STATUS bit 0 falls, EPOCH may still read its old value.
-Software that needs the new EPOCH reads until it has changed, or waits
-200 ns.
+when ``reg_ack`` rises, and that counts every beat taken at the sample port
+more than 200 ns before that edge. The snapshot handshake keeps running
+through a register-port reset, so this holds for the first read after one
+too. While the core is in reset, STATUS bit 1 is high, and reads return the
+last snapshot taken before the reset, or 0 once a register-port reset has
+overlapped the core reset, until the first snapshot after the core reset is
+copied. Bit 1 falls within 30 ns after ``rst_n`` rises, and the first
+snapshot taken after the reset is copied one or two ``reg_clk`` cycles later,
+before a following read can be taken. So once a read has returned bit 1
+low, later reads of EPOCH and the counters never return values from before
+the core reset. STATUS bits come from synchronized levels and lag the core by
+at most 30 ns, while the snapshot may lag by up to 200 ns. So in the 200 ns
+after STATUS bit 0 falls, EPOCH may still read its old value. Software that
+needs the new EPOCH reads until it has changed, or waits 200 ns.
 
 STATUS bit 3, BUSY, is high while an accepted block is in flight. A block is
 in flight from the ``clk`` cycle in which its start beat is taken until the
@@ -254,8 +263,9 @@ it stays open, which is until the next start beat or a core reset.
 BUSY is a synchronized level like bits 1 and 2. A read returns it as it was
 in the core at some moment in the 30 ns before the acknowledge edge. So a
 read returns 1 when a block was in flight during the whole of those 30 ns,
-returns 0 when none was, and may return either value otherwise. A read that
-returns bit 1 high returns bit 3 low.
+returns 0 when none was, and may return either value otherwise. In the
+``reg_clk`` cycle in which bit 1 rises, a read can return bits 1 and 3 both
+high, so software takes bit 3 only from a read whose bit 1 is 0.
 
 =============================================  ==============================================
 Case                                           BUSY
@@ -281,7 +291,10 @@ Resets
 Both resets are active low, may be asserted at any time, and are
 synchronized inside the block. The minimum length of each is 100 ns, which
 covers the reset synchronizers, the per-tile reset pipeline, and the
-crossing of the core's reset state to the register side.
+crossing of the core's reset state to the register side. Either reset may be
+asserted while ``clk`` is stopped after a drain. A core reset is then
+released only after ``clk`` has run for 100 ns of it, and a register-port
+reset needs only ``reg_clk``.
 
 Core reset, ``rst_n``
    Clears the tiles, the framer, the output sequencer, the tables, EPOCH and
@@ -296,13 +309,16 @@ Core reset, ``rst_n``
    invalid (bit 2 low). Once the core is out of reset, if a commit has been
    made since the last register-port reset, the register side requests a
    rebuild by itself from the taps of the latest commit. Until that rebuild
-   completes, blocks are discarded and counted. The tap registers,
+   completes, blocks are discarded and counted. A rebuild in flight when
+   ``rst_n`` falls is abandoned and not counted. A commit written while
+   STATUS bit 1 is high waits, and the one rebuild after the reset is made
+   from the latest commit, so EPOCH counts it as 1. The tap registers,
    DEC_CONTROL and the register port are not affected.
 
-   BUSY falls at the ``reg_clk`` edge at which bit 1 rises, so no read
-   returns both bits high, and it stays 0 while the core is in reset.
-   After the reset it rises again only with the first accepted block, which
-   can come only after the rebuild has completed.
+   BUSY reads 0 from the ``reg_clk`` cycle after the one in which bit 1
+   rises (see "Status" for that cycle) until the reset ends. After the reset
+   it rises again only with the first accepted block, which can come only
+   after the rebuild has completed.
 
 Register-port reset, ``reg_rst_n``
    Clears the tap registers, DEC_CONTROL, the waiting commit and the record
@@ -324,9 +340,10 @@ Register-port reset, ``reg_rst_n``
    the 30 ns rule above.
 
 Both resets together
-   As a core reset, with the register port cleared. The tables stay invalid
-   until software commits, because no commit has been made since the
-   register-port reset.
+   As a core reset, with the register port cleared. Whenever the two resets
+   overlap, the status snapshot is cleared as well (see "Status"). The
+   tables stay invalid until software commits, because no commit has been
+   made since the register-port reset.
 
    BUSY behaves as in a core reset. It stays 0 until software commits and
    a block is then accepted.
