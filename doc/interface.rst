@@ -80,8 +80,9 @@ none. ``dec_data`` and ``dec_start`` are 0 while ``dec_valid`` is low.
 At full rate, one beat every cycle with no truncated block, the block carries
 16 symbols per cycle: every 64 cycles two blocks enter and two blocks leave.
 The latency is the same at every rate. ``dec_start`` of a block's stream 0
-decisions is high at the 737th rising edge of ``clk`` after the edge that
-takes the block's last sample beat, and that of stream 1 28 edges later.
+decisions rises at the 737th rising edge of ``clk`` after the edge that
+takes the block's last sample beat, so the 738th edge is the first to sample
+it high. That of stream 1 follows 28 edges later.
 
 Register port
 -------------
@@ -140,12 +141,16 @@ holds off the next commit until it completes.
 
 STATUS bit 0 is high while a commit waits or a rebuild is in flight, from the
 acknowledge edge of the COMMIT write on. This includes the automatic rebuild
-after a core reset and a rebuild that outlasts a register-port reset. The bit
-falls only after the rebuild has completed, and the first read after the
-write returns it high. A rebuild takes up to 0.7 us under full traffic, because a busy tile
-moves the set only at its next block, so bit 0 falls within 0.7 us of the
-COMMIT write, or 1.4 us for a commit that waited behind a rebuild. Software
-polls bit 0 before relying on new taps.
+after a core reset, from the ``reg_clk`` cycle after the one in which bit 1
+falls, and a rebuild that outlasts a register-port reset. A core reset
+abandons a rebuild in flight ("Resets"), and bit 0 then falls within 30 ns of
+bit 1 rising, unless a commit waits. Otherwise the bit falls only after the
+rebuild has completed, and a read that follows the write back to back
+returns it high. A rebuild takes up to 0.7 us under full traffic, because a
+busy tile moves the set only at its next block, so bit 0 falls within 0.7 us
+of the COMMIT write, or 1.4 us for a commit that waited behind a rebuild.
+Software polls until bit 0 is low and bit 2 is high before relying on new
+taps.
 
 Every accepted block is decoded with exactly one table set, the one that was
 working in its tiles when its first sample entered the pipeline. A tile
@@ -241,9 +246,10 @@ when ``reg_ack`` rises, and that counts every beat taken at the sample port
 more than 200 ns before that edge. The snapshot handshake keeps running
 through a register-port reset, so this holds for the first read after one
 too. While the core is in reset, STATUS bit 1 is high, and reads return the
-last snapshot taken before the reset, or 0 once a register-port reset has
-overlapped the core reset, until the first snapshot after the core reset is
-copied. Bit 1 falls within 30 ns after ``rst_n`` rises, and the first
+last snapshot taken before the reset until the first snapshot after the core
+reset is copied. A register-port reset that ends 30 ns or more after
+``rst_n`` falls clears that snapshot to 0, and one that ends less than 30 ns
+after it may. Bit 1 falls within 30 ns after ``rst_n`` rises, and the first
 snapshot taken after the reset is copied one or two ``reg_clk`` cycles later,
 before a following read can be taken. So once a read has returned bit 1
 low, later reads of EPOCH and the counters never return values from before
@@ -340,10 +346,9 @@ Register-port reset, ``reg_rst_n``
    the 30 ns rule above.
 
 Both resets together
-   As a core reset, with the register port cleared. Whenever the two resets
-   overlap, the status snapshot is cleared as well (see "Status"). The
-   tables stay invalid until software commits, because no commit has been
-   made since the register-port reset.
+   As a core reset, with the register port cleared. The status snapshot is
+   cleared as "Status" states. The tables stay invalid until software
+   commits, because no commit has been made since the register-port reset.
 
    BUSY behaves as in a core reset. It stays 0 until software commits and
    a block is then accepted.
