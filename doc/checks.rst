@@ -3,8 +3,9 @@ Project checks
 
 The sign-off command judges most of the design. We keep a few short checks of
 our own for what it does not cover: the scan chains in simulation, a
-four-state reset test, flat timing across the tile boundary, and the targets
-of the specification that it does not measure. Each check exits non-zero on a
+four-state reset test, flat timing across the tile boundary, the targets
+of the specification that it does not measure, and a register-port reset in
+a commit transfer, which its bench item does not run. Each check exits non-zero on a
 failure and also when it cannot run, so a missing file, an unread line, a
 crash or a time-out fails. Each prints one summary line with its figure.
 
@@ -90,6 +91,19 @@ Checks
      - Hand-off views
      - ``make views``
      - PASS in run 012 (c6ac2f7), models within 2 ps of their netlists
+   * - Commit under register-port reset
+     - The additional bench ``tests/mlse_commit_reset_tb.sv`` on the RTL of a
+       top, in four states at its first clock's period. A register-port
+       reset falls 0 to 11 ``reg_clk`` cycles after the COMMIT write's
+       acknowledge and is held until 0.7 us after it. The read held across
+       the release must return STATUS 0x0004, and the next commit must
+       complete within 0.7 us. The run fails if the first commit after
+       start-up outlasts the sweep, and the check fails unless the run ends
+       without an error and with ``BENCH PASS``.
+     - Register-port reset and table updates in the interface specification
+     - ``make check-commit-reset``, with ``COMMIT_RESET_DESIGN`` naming the
+       top's design file
+     - See the README
 
 Release 1.1
 -----------
@@ -191,6 +205,8 @@ Variable                 Default                                     Used by
 ``CHECK_TOP_LEVEL``      ``mlse_top``                                flat timing, clock
                                                                      tree, floorplan
 ``XPROP_PERIOD_PS``      empty, the release's 1,136 ps               four-state reset
+``COMMIT_RESET_DESIGN``  ``designs/mlse_top.json``                   commit under
+                                                                     register-port reset
 =======================  ==========================================  =======================
 
 ``CLOCK_TILE_LIB`` is only checked for; the clock report reads the tile view

@@ -101,3 +101,26 @@ check-bitslice:
 	python3 scripts/check_bitslice.py build/$(CHECK_TILE_LEVEL)/place.def build/$(CHECK_TILE_LEVEL)/bitslice_sites.txt
 
 checks: $(foreach check,scan xprop targets,$(addprefix check-$(check)-,$(CHECK_LEVELS))) check-flat-timing check-clock
+
+# REGISTER-PORT RESET IN A COMMIT TRANSFER
+# The additional bench of the top (tests/mlse_commit_reset_tb.sv) in four
+# states, on the RTL that the design file lists and at its first clock's
+# period. It passes only when the simulation ends without an error and its
+# last line is BENCH PASS.
+COMMIT_RESET_DESIGN ?= designs/mlse_top.json
+COMMIT_RESET_DIR := $(CHECKS_DIR)/commit_reset_$(basename $(notdir $(COMMIT_RESET_DESIGN)))
+.PHONY: check-commit-reset
+check-commit-reset:
+	@$(call need,$(COMMIT_RESET_DESIGN))
+	mkdir -p $(COMMIT_RESET_DIR)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(["--timescale 1ns/1ps"] + d["files"] + sys.argv[2:]))' \
+	    $(COMMIT_RESET_DESIGN) $(RAM_MODELS) tb/models/ICGx2_ASAP7_75t_L.v tests/mlse_commit_reset_tb.sv > $(COMMIT_RESET_DIR)/files.f
+	python3 -c 'import json, sys; print("+period_ns=%s" % json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+	    $(COMMIT_RESET_DESIGN) > $(COMMIT_RESET_DIR)/period.f
+	$(call simulate,$(COMMIT_RESET_DIR)/files.f,mlse_commit_reset_tb,1) $$(cat $(COMMIT_RESET_DIR)/period.f) \
+	    > $(COMMIT_RESET_DIR)/sim.log 2>&1 \
+	    || { tail -20 $(COMMIT_RESET_DIR)/sim.log; echo "$@: FAIL, the simulation stopped"; exit 1; }
+	@grep -v '^[[:space:]]*$$' $(COMMIT_RESET_DIR)/sim.log | tail -1 | grep -qx 'BENCH PASS' \
+	    || { tail -20 $(COMMIT_RESET_DIR)/sim.log; echo "$@: FAIL, the last line is not BENCH PASS"; exit 1; }
+	@grep -h "period\|checked\|first commit" $(COMMIT_RESET_DIR)/sim.log
+	@echo "$@: PASS"

@@ -102,6 +102,13 @@ to = ["u_tile_0.scan_in"]
 modes = ["func"]
 reason = "the first tile's scan inputs come straight from the ports, as in the RTL, and with scan_en held at 0 in functional mode they feed only scan multiplexers that select the functional data"
 
+# ADDITIONAL BENCH
+# Register-port resets at each cycle of a commit transfer, each held past the
+# rebuild limit, with STATUS read at the first request after the release.
+[[extra_bench]]
+top = "mlse_commit_reset_tb"
+files = ["tests/mlse_commit_reset_tb.sv"]
+
 # PLANTED FAULTS
 [[fault]]
 patch = "tests/faults/early_ready.patch"
@@ -110,6 +117,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/status_bit1.patch"
 fails = "bench"
+
+# The fault below passes every run of the main bench; the additional bench
+# catches it.
+[[fault]]
+patch = "tests/faults/commit_req_no_reset.patch"
+command = "make check-commit-reset"
+says = "at the first read after a register-port reset"
 
 # The table below is written by make mlse_top-power-sources from the feed
 # points that the top's grid script puts under each bump pad, and make
